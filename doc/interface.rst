@@ -80,7 +80,7 @@ A reset of one domain alone has these effects:
    * - ``core_rst_n``
      - Every register is set to its reset value (``RUN`` falls, counters clear, the history empties). Candidates in the lanes and requests in the lane FIFOs are lost and not counted. Every station queue, staging FIFO and neighbor FIFO is emptied, and the station ports' ``stN_valid`` and ``cfg_ack`` fall within three edges of their own clocks. The map SRAM contents are kept.
    * - ``rd_rst_n``
-     - Every station queue and staging FIFO is emptied and ``stN_valid`` falls at once. Requests that the crossbar sends to a station while its core side is held in reset are dropped and counted in ``DROP_STATION_RESET``. Requests in the lanes and lane FIFOs are kept.
+     - Every station queue and staging FIFO is emptied and ``stN_valid`` falls at once. Copies already in a station's output register, staging FIFOs or queues when its core side enters reset are lost without a count. Copies that the crossbar offers to a station while its core side is held in reset are dropped and counted in ``DROP_STATION_RESET``. Requests in the lanes and lane FIFOs are kept.
    * - ``nbrw_rst_n``, ``nbre_rst_n``
      - That neighbor FIFO is emptied, and candidates in it are lost and not counted. The lanes, the filter and the stations keep running. No request is made from a FIFO entry that was not written after the reset.
    * - ``cfg_rst_n``
@@ -206,7 +206,7 @@ Candidate ports
 
 There is no backpressure on any candidate port. A candidate can be sent in every cycle of its clock. While ``RUN`` is 0, candidates are ignored and not counted, and neighbor FIFO entries are read out and discarded.
 
-A neighbor candidate is written into an 8-entry FIFO on its own clock and read into its lane on ``core_clk``. The core side reads one entry in every core cycle, faster than the neighbor can write, so the FIFO cannot fill. If it ever did, the new candidate would be dropped without a count, and the testbench asserts that this never happens.
+A neighbor candidate is written into an 8-entry FIFO on its own clock and read into its lane on ``core_clk``. The core side reads one entry in every core cycle, faster than the neighbor can write. The write side sees a read only after the pointer has crossed both ways through three-flop synchronizers, about six ``nbrw_clk`` cycles, so it sees at most 7 entries, and the FIFO cannot fill. If it ever did, the new candidate would be dropped without a count, and the testbench asserts that this never happens.
 
 Lookup and filter
 -----------------
@@ -299,7 +299,7 @@ Station ports
 
 A request is transferred at each rising edge of ``rd_clk`` at which ``stN_valid`` and ``stN_ready`` are both 1. Once ``stN_valid`` is 1 it stays 1 and ``stN_req`` stays unchanged until the transfer, except in reset. ``stN_valid`` and ``stN_req`` change only at ``rd_clk`` edges, or asynchronously low when ``rd_rst_n`` falls.
 
-``xoff`` acts per chamber. After the edge at which ``stN_xoff[c]`` is sampled 1, at most 5 more requests of chamber c are transferred, those already read from the queue. Reads from chamber c resume two edges after ``xoff[c]`` is sampled 0. Requests of one chamber leave in queue order. Between chambers the order is round-robin as above.
+``xoff`` acts per chamber. After the edge at which the pin ``stN_xoff[c]`` is sampled 1, at most 5 more requests of chamber c are transferred, those already read from the queue. Reads from chamber c may resume at the second edge after the pin ``stN_xoff[c]`` is sampled 0. Requests of one chamber leave in queue order. Between chambers the order is round-robin as above.
 
 With every chamber queue loaded, ``stN_ready`` 1 and ``xoff`` 0, a station port transfers a request in at least 99% of ``rd_clk`` cycles.
 
@@ -338,7 +338,7 @@ Register port
      - 32
      - read data, valid while ``cfg_ack`` is 1 after a read
 
-All are on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` is 1. The block performs the access on ``core_clk``, then raises ``cfg_ack``. The master lowers ``cfg_req``, and the block lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is 0. An access takes about ten ``cfg_clk`` cycles. After a write ``cfg_rdata`` is 0. A request that is high when the port leaves reset is taken as a new access.
+All are on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` is 1. The block performs the access on ``core_clk``, then raises ``cfg_ack``. The master lowers ``cfg_req``, and the block lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is 0. An access is acknowledged within 8 ``cfg_clk`` cycles after ``cfg_req`` is sampled 1, and ``cfg_ack`` falls within 8 cycles after ``cfg_req`` is sampled 0. After a write ``cfg_rdata`` is 0. A request that is high when the port leaves reset is taken as a new access.
 
 Registers
 ---------
@@ -436,7 +436,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
 
 Counters saturate at 0xFFFF. A counter counts every drop of its cause, and several copies dropped in one cycle add up. A write to a counter sets it to the drops counted in that same cycle, so that no drop is lost.
 
-Map access. A write of bit 0 of ``MAP_CMD`` writes ``{MAP_WDATA_HI, MAP_WDATA_LO}`` at ``MAP_INDEX`` into all four map copies. A write of bit 1 reads the copy that ``MAP_INDEX[13:12]`` selects into ``MAP_RDATA_LO`` and ``MAP_RDATA_HI``. If both bits are 1 the write is done and the read is not. A map command is done only while ``RUN`` is 0 and is ignored while ``RUN`` is 1. The access to ``MAP_CMD`` is acknowledged once the map access is complete, so a following read of ``MAP_RDATA_LO`` returns the new word. Lookups that were in flight when ``RUN`` fell complete before the map access.
+Map access. A write of bit 0 of ``MAP_CMD`` writes ``{MAP_WDATA_HI, MAP_WDATA_LO}`` at ``MAP_INDEX`` into all four map copies. A write of bit 1 reads the copy that ``MAP_INDEX[13:12]`` selects into ``MAP_RDATA_LO`` and ``MAP_RDATA_HI``. If both bits are 1 the write is done and the read is not. A map command is done only while ``RUN`` is 0. While ``RUN`` is 1 it is ignored, and its write is still acknowledged. The access to ``MAP_CMD`` is acknowledged once the map access is complete, so a following read of ``MAP_RDATA_LO`` returns the new word. Lookups that were in flight when ``RUN`` fell complete before the map access.
 
 Clock gates
 -----------

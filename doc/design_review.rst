@@ -1,0 +1,99 @@
+Design review
+=============
+
+Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification. The specification carries every fix, and each row names the testbench run or project script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The core-side reset of a station was synchronized inside the partition on its gated ``core_clk``. After a reset the gate stayed closed, so the release waited for the first grant, and the copy staged at that edge met logic that was still in reset and was lost without a count.
+     - serious
+     - Every reset synchronizer is at the top on the free-running clock of its domain. The partitions receive synchronized resets, and the crossbar drops and counts a station's copies by that same reset.
+     - The ``reset_core``, ``reset_rd``, ``reset_neighbor`` and ``reset_cfg`` runs release each reset alone at stepped phases and then send one candidate per station in the first cycle allowed. Every copy is queued or counted.
+   * - D2
+     - A reset of one domain cleared the other side of a crossing asynchronously while that side kept running. ``st0_valid`` could change between ``rd_clk`` edges, lane 2 could take a stale neighbor entry, and a counter could sample a drop bit while it changed.
+     - serious
+     - A reset of another domain reaches each side through a synchronizer on the local clock and is asserted and released on local edges. Only a domain's own reset is asserted asynchronously.
+     - The same four runs assert each reset in mid-traffic at stepped phases, on the RTL and on the netlist. Outputs change only on their own clock edges, no neighbor request repeats, and the counters match the model.
+   * - D3
+     - The history was compared at edge 2 and written at edge 4. A second copy arriving one or two cycles after the first was compared before the first was entered, and both were queued.
+     - serious
+     - The history is compared and written in the same decision stage, so the compare of the next cycle sees every key pushed.
+     - The ``filter`` run sends one key at offsets of 0 to 4 cycles on every pair of lanes. One copy per chamber is queued and the others count as duplicates.
+   * - D4
+     - A map word with all four station masks at zero made a request that no station took. It was never popped and blocked its lane until the next reset.
+     - serious
+     - The filter drops a request that names no station and counts it.
+     - The ``filter`` run loads such a map word, sends its index on ``tf0`` and then ten ordinary candidates. Ten requests are queued, and an assertion bounds how long a lane head waits while its stations are free.
+   * - D5
+     - The partition's core-side read-pointer synchronizers are behind its gate. When the link drained a full chamber with the gate closed, the writer still saw the queue full and delayed or dropped the next request. The enable had no term for queued data.
+     - serious
+     - ``busy`` includes any chamber queue that the core side sees as not empty, so the core gate stays open while a queue holds data.
+     - The ``full`` run fills chamber 0 under ``xoff``, idles, drains it and sends one request. It is queued at the nominal latency and nothing is dropped.
+   * - D6
+     - With only ``core_clk`` gated, about 82% of all flops were behind a regional gate at a staging depth of 8 (78% at 5, 86% at 12), short of the 90% target.
+     - serious
+     - The share is counted over all flops of the block. A gate per station on ``rd_clk`` and a gate on each neighbor FIFO's storage bring the share above the target.
+     - The gated-flop share script on the final netlist, which sorts every sequential cell by clock and by whether a regional gate lies on its clock path.
+   * - D7
+     - The middle of the spine, about 840 by 400 um between the lane 0 and lane 1 SRAMs, was to hold the filter, lane FIFOs, register file, counters and register port. It would have been 90 to 115% full once the clock tree was in.
+     - serious
+     - The register file and counters move to the band east of the lane SRAMs, each station's drop counters beside its partition, and the middle is held to 60%.
+     - The middle-of-spine utilization report at the first top placement.
+   * - D8
+     - The top had no ``rd_clk`` register at the station ports. The station inputs were timed from the pins into flops about 4 ns down the partition's tree and failed hold by about 3.9 ns at the slow corner and 1.6 ns at the fast corner.
+     - minor
+     - A port slice of the top's own registers in the east channel registers each station port, so every block port is registered by the top.
+     - ``signoff run --only timing`` on the top with the partition views, checking hold on ``st*_ready`` and ``st*_xoff`` at both corners.
+   * - D9
+     - A request entered the history and was then dropped at a full lane FIFO. Its copy from the neighbor lane was taken for a duplicate, so the segment was never requested.
+     - minor
+     - Only pushed requests enter the history or count for the rule between lanes of one cycle.
+     - The ``filter`` run congests lane 0 and sends a key on ``tf0`` and its copy on the west lane 0 to 3 cycles later. The request is delivered once.
+   * - D10
+     - Under sparse traffic a key stayed in the history for many orbits. A segment sent once per orbit at the same BC was dropped from the second orbit on, and keys survived a rewrite of the map.
+     - minor
+     - A history entry stops matching 256 core cycles after it is written, and the history is cleared when ``RUN`` rises.
+     - The ``filter`` run sends one segment per orbit for several orbits, and again across a ``RUN`` toggle with a map rewrite. Each is queued.
+   * - D11
+     - A request to four chambers of one queue SRAM is written at edges 7 to 10, 9 cycles after sampling, so the spare cycles under the bound could not all be used for timing registers.
+     - minor
+     - Chambers are interleaved over the two queue SRAMs, 9 cycles is stated as the worst case, and at most one register may be added.
+     - The ``latency`` run with single, neighboring, ``0x0F`` and ``0xFF`` masks.
+   * - D12
+     - A hold-over register that sampled the final enable, which contains the hold-over, kept its gate open for good after the first burst.
+     - minor
+     - The hold-over samples the OR of the work sources, not the enable.
+     - The ``idle`` run, with an assertion that each enable falls within two cycles of its last source, and the idle power measured after a burst.
+   * - D13
+     - A partition sized for 52% at its first placement ends near 61% once the clock tree, repair and hold buffers are in.
+     - minor
+     - Utilization is defined on the final database, 52% within 2 points. The first placement is sized near 44%, and the outline is frozen after the first routed partition.
+     - The utilization script on the placed and on the final database.
+   * - D14
+     - The drain figure counted cycles with ``ready`` low, with every queued chamber in ``xoff``, or in the synchronizer delay after an idle gap, so a correct design read far below 99%.
+     - minor
+     - The workload run keeps every chamber queue loaded with ``ready`` high and ``xoff`` low, and the figure is taken over that window.
+     - The ``workload`` run at saturation.
+   * - D15
+     - The locked limits set ``cells`` at twice the planned size, and the size check allows 1.5 times ``cells``, so a netlist of three times the planned size passed.
+     - minor
+     - The limits set ``size_ratio = 1.0``, so the bar is twice the planned size.
+     - ``signoff run --only size`` on the first netlists.
+   * - R1
+     - The history stops ageing while the filter's clock gate is closed. A key pushed once and then idle for an orbit (3564 x 3 = 10,692 core cycles) still matches, and the new segment is dropped as a duplicate.
+     - serious
+     - Any history entry still live is a source of the filter gate's enable, so ageing runs until every entry has expired.
+     - The ``filter`` run repeats a key after 300 idle cycles and after one orbit. Both are queued.
+   * - R2
+     - A neighbor reset alone clears the FIFO's write pointer asynchronously. The core side can see the cleared pointer one cycle before the synchronized reset and read a stale or cleared slot into lane 2, a request that was never sent.
+     - serious
+     - The FIFO storage has no reset, and the core side's pointer synchronizer has three stages against two for the foreign reset, so the reset always arrives first.
+     - The ``reset_neighbor`` run at stepped phases. No request appears that was not sent after the reset.
