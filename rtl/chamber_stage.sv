@@ -1,0 +1,73 @@
+// Chamber staging FIFO
+
+module chamber_stage
+  import router_pkg::STAGE_DEPTH;
+  import router_pkg::PAYLOAD_BITS;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    push,
+  input  logic [PAYLOAD_BITS-1:0] push_data,
+  input  logic                    pop,
+  output logic [PAYLOAD_BITS-1:0] head_data,
+  output logic                    not_empty,
+  output logic                    drop
+);
+
+  localparam int INDEX_BITS = $clog2(STAGE_DEPTH);
+  localparam int COUNT_BITS = $clog2(STAGE_DEPTH + 1);
+  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(STAGE_DEPTH - 1);
+  localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(STAGE_DEPTH);
+
+  logic [PAYLOAD_BITS-1:0] entries [STAGE_DEPTH];
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    full;
+  logic                    accept;
+
+  // Judge room by the count before the edge, so that a pop at the same edge makes none.
+  assign full = (count == FULL_COUNT);
+  assign accept = push && !full;
+  assign not_empty = (count != '0);
+
+  // Store entries
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entries[write_index] <= push_data;
+    end
+  end
+
+  assign head_data = entries[read_index];
+
+  // Advance pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (accept) begin
+        write_index <= (write_index == LAST_INDEX) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
+      end
+      if (accept && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !accept) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // Flag a dropped copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop <= 1'b0;
+    end else begin
+      drop <= push && full;
+    end
+  end
+
+endmodule

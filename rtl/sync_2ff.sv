@@ -1,0 +1,30 @@
+// Flop synchronizer
+
+module sync_2ff #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] stage_q;
+
+  // Shift through the chain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage_q[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage_q[i] <= stage_q[i-1];
+      end
+    end
+  end
+
+  assign q = stage_q[STAGES-1];
+
+endmodule
