@@ -1,0 +1,99 @@
+# Readout router settings
+
+set design readout_router
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set partition_master station_queue
+set partition_lef $::env(PARTITION_LEF)
+set partition_lib $::env(PARTITION_LIB)
+
+# Floorplan
+#
+# The spine runs along the whole west edge. The partitions stand in a column east of it, station 0
+# at the north, and the east channel holds the rd_clk trunk, the station gates and the port slices.
+set site CoreSite
+set core_margin 10.08
+set spine_width 400.32
+set partition_channel 20.0
+set east_channel 40.32
+set partition_orientation R0
+set partitions {u_station0 u_station1 u_station2 u_station3}
+
+# Map SRAMs, turned so that their pin edge faces east, north to south
+set sram_orientation R90
+set sram_lanes {2 0 1 3}
+set sram_gap 40.0
+set macro_halo 10.0
+set routing_layers Metal1-Metal5
+
+# Middle of the spine, between the lane 0 and lane 1 SRAMs
+set middle_density_limit 60
+
+# Regional clock gates
+#
+# Behind the tree each gate's clock pin leads the leaves that launch its enable: core_clk gates sit
+# at 1.2 ns and the leaves at 4.7 ns, rd_clk gates at 1.2 ns and the leaves at 4.0 ns. The
+# neighbor clocks have short local trees with no planned lead.
+set gate_master sg13g2_slgcp_1
+set gate_offset 6.0
+set gate_clock_lead {core_clk 3.5 rd_clk 2.8 nbrw_clk 0.0 nbre_clk 0.0}
+
+# Pins by edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set neighbor_pin_half 150.0
+set station_pin_margin 50.0
+set west_north_pins {nbrw_clk nbrw_rst_n nbrw_cand[*] nbrw_valid scan_in[8] scan_out[8]}
+set clock_pin_layer Metal3
+set west_middle_pins {core_rst_n cfg_* scan_en test_mode
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+    scan_in[10] scan_out[10]}
+set west_lane0_pins {tf0_*}
+set west_lane1_pins {tf1_*}
+set west_south_pins {nbre_clk nbre_rst_n nbre_cand[*] nbre_valid scan_in[9] scan_out[9]}
+set east_middle_pins {rd_rst_n}
+set station_pins {
+    u_station0 {st0_* scan_in[4] scan_out[4]}
+    u_station1 {st1_* scan_in[5] scan_out[5]}
+    u_station2 {st2_* scan_in[6] scan_out[6]}
+    u_station3 {st3_* scan_in[7] scan_out[7]}
+}
+
+# Power grid
+#
+# Metal1 rails and TopMetal1 straps feed the cells of the spine and the east channel. TopMetal2
+# straps cross the whole block, join the partitions' TopMetal1 supply pins and become the block's
+# own supply pins. TopMetal1 straps over the map SRAMs reach their Metal4 rails through stacked vias.
+set rail_width 0.44
+set strap_width 2.2
+set strap_spacing 4.0
+set strap_pitch 75.6
+set top_strap_width 5.0
+set top_strap_spacing 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+
+# Placement
+set placement_density 0.55
+set placement_overflow 0.05
+
+# Scan
+set flop_masters {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains {
+    0 core_clk u_station0 0
+    1 core_clk u_station1 0
+    2 core_clk u_station2 0
+    3 core_clk u_station3 0
+    4 rd_clk u_station0 1
+    5 rd_clk u_station1 1
+    6 rd_clk u_station2 1
+    7 rd_clk u_station3 1
+    8 nbrw_clk {} {}
+    9 nbre_clk {} {}
+    10 cfg_clk {} {}
+}
+set scan_strip_width 20.0
