@@ -250,7 +250,7 @@ Crossbar
 
 Each lane FIFO holds up to four requests. The crossbar sends the head request of a lane to every station whose chamber mask in it is not zero, and pops it at the edge at which the last of those stations takes it. Each station takes one request per core cycle, chosen round-robin among the lanes whose head request still needs that station: after a grant to lane L, lanes L+1, L+2, L+3 and L have priority in that order. A station whose core side is in reset takes every copy offered to it at once, drops it and counts it in its ``DROP_STATION_RESET``. There is no backpressure from a station.
 
-The order of requests from different lanes at one station is free. Requests from one lane reach each station in the order in which they were pushed.
+After reset every round-robin choice, of the station arbiters, the queue writers and the readers, starts with the lowest-numbered lane or chamber. The order of requests from different lanes at one station is free. Requests from one lane reach each station in the order in which they were pushed.
 
 Station queues
 --------------
@@ -299,7 +299,7 @@ Station ports
 
 A request is transferred at each rising edge of ``rd_clk`` at which ``stN_valid`` and ``stN_ready`` are both 1. Once ``stN_valid`` is 1 it stays 1 and ``stN_req`` stays unchanged until the transfer, except in reset. ``stN_valid`` and ``stN_req`` change only at ``rd_clk`` edges, or asynchronously low when ``rd_rst_n`` falls.
 
-``xoff`` acts per chamber. After the edge at which the pin ``stN_xoff[c]`` is sampled 1, at most 5 more requests of chamber c are transferred, those already read from the queue. Reads from chamber c may resume at the second edge after the pin ``stN_xoff[c]`` is sampled 0. Requests of one chamber leave in queue order. Between chambers the order is round-robin as above.
+``xoff`` acts per chamber. After the edge at which the pin ``stN_xoff[c]`` is sampled 1, at most 4 more requests of chamber c are transferred, those already read from its queue. The port slice and the partition hold two requests each, and the partition's ``st_ready`` is the slice's registered not-full flag, so no more than four can be in flight. Reads from chamber c may resume at the second edge after the pin ``stN_xoff[c]`` is sampled 0. Requests of one chamber leave in queue order. Between chambers the order is round-robin as above.
 
 With every chamber queue loaded, ``stN_ready`` 1 and ``xoff`` 0, a station port transfers a request in at least 99% of ``rd_clk`` cycles.
 

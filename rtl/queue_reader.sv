@@ -109,7 +109,7 @@ module queue_reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      last_chamber <= '0;
+      last_chamber <= '1;
     end else if (issue) begin
       read_pointer[grant] <= read_pointer[grant] + 1'b1;
       last_chamber <= grant;

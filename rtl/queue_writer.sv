@@ -87,7 +87,7 @@ module queue_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      last_chamber <= '0;
+      last_chamber <= '1;
     end else if (ram_write) begin
       write_pointer[grant] <= write_pointer[grant] + 1'b1;
       last_chamber <= grant;

@@ -3,7 +3,7 @@
 package router_pkg;
 
   // Sizing
-  parameter int STAGE_DEPTH = 8;
+  parameter int STAGE_DEPTH = 12;
   parameter int LANES = 4;
   parameter int STATIONS = 4;
   parameter int CHAMBERS = 8;
@@ -33,6 +33,9 @@ package router_pkg;
   parameter int CAND_WIRE_SHIFT_LSB = 2;
   parameter int CAND_WIRE_WIDEN_MSB = 1;
   parameter int CAND_WIRE_WIDEN_LSB = 0;
+  parameter int BC_BITS = 12;
+  parameter int MAP_ADDR_BITS = 9;
+  parameter int KEY_BITS = BC_BITS + MAP_ADDR_BITS;
 
   // Map word fields
   parameter int MAP_BITS = 64;
@@ -41,6 +44,8 @@ package router_pkg;
   parameter int MAP_FIRST_WIRE_LSB = 44;
   parameter int MAP_LAST_WIRE_LSB = 48;
   parameter int MAP_OWNER_LSB = 52;
+  parameter int STRIP_BITS = 6;
+  parameter int WIRE_BITS = 4;
 
   // Owner codes
   parameter logic [1:0] OWNER_THIS = 2'd0;
@@ -75,6 +80,9 @@ package router_pkg;
   parameter logic [7:0] REG_DROP_STATION_RESET = 8'h20;
   parameter logic [7:0] REG_DROP_STAGE_FULL = 8'h24;
   parameter logic [31:0] ID_VALUE = 32'h5252_0001;
+  parameter int REG_ADDR_BITS = 8;
+  parameter int REG_DATA_BITS = 32;
+  parameter int COUNTER_BITS = 16;
 
   // Gate override bits
   parameter int OVR_STATION_CORE = 0;

@@ -1,0 +1,271 @@
+// Register file
+
+module reg_file
+  import router_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              access_pending,
+  input  logic                              access_write,
+  input  logic [REG_ADDR_BITS-1:0]          access_address,
+  input  logic [REG_DATA_BITS-1:0]          access_write_data,
+  output logic                              access_done,
+  output logic [REG_DATA_BITS-1:0]          read_data,
+  output logic                              run,
+  output logic [OVR_BITS-1:0]               gate_override,
+  output logic                              history_clear,
+  input  logic                              history_live,
+  input  logic [STATIONS-1:0]               station_in_reset,
+  input  logic [LANES-1:0]                  lane_input_valid,
+  input  logic [LANES-1:0][MAP_BITS-1:0]    lane_word,
+  output logic                              map_busy,
+  output logic                              map_strobe,
+  output logic                              map_write,
+  output logic [LANES-1:0]                  map_read,
+  output logic [MAP_ADDR_BITS-1:0]          map_address,
+  output logic [MAP_BITS-1:0]               map_write_data,
+  input  logic [LANES-1:0]                  drop_owner,
+  input  logic [LANES-1:0]                  drop_no_station,
+  input  logic [LANES-1:0]                  drop_duplicate,
+  input  logic [LANES-1:0]                  drop_full,
+  input  logic [STATIONS-1:0][2:0]          station_reset_drops,
+  input  logic [STATIONS-1:0][CHAMBERS-1:0] stage_full_drops
+);
+
+  localparam int LANE_BITS = $clog2(LANES);
+
+  logic                                  fire;
+  logic                                  write_fire;
+  logic                                  map_start;
+  logic                                  map_finish;
+  logic                                  map_wait;
+  logic                                  map_capture;
+  logic                                  map_load;
+  logic                                  map_write_op;
+  logic                                  lanes_idle;
+  logic [LANE_BITS-1:0]                  map_copy;
+  logic [MAP_BITS-1:0]                   map_read_data;
+  logic [LANES-1:0][COUNTER_BITS-1:0]    lane_full_count;
+  logic [LANES-1:0][COUNTER_BITS-1:0]    owner_count;
+  logic [LANES-1:0][COUNTER_BITS-1:0]    duplicate_count;
+  logic [LANES-1:0][COUNTER_BITS-1:0]    no_station_count;
+  logic [STATIONS-1:0][COUNTER_BITS-1:0] station_reset_count;
+  logic [STATIONS-1:0][COUNTER_BITS-1:0] stage_full_count;
+  logic [STATIONS-1:0][3:0]              stage_full_step;
+  logic [REG_ADDR_BITS-3:0]              group;
+  logic [1:0]                            member;
+
+  // Serve one access at a time
+  // An access waits while a map command runs, which only happens after a register port reset cut one off.
+  assign map_busy = map_wait || map_strobe || map_capture || map_load;
+  assign fire = access_pending && !map_busy;
+  assign write_fire = fire && access_write;
+  assign map_start = write_fire && (access_address == REG_MAP_CMD) && !run && (|access_write_data[1:0]);
+  assign map_finish = (map_strobe && map_write_op) || map_load;
+  assign access_done = (fire && !map_start) || (access_pending && map_finish);
+
+  // Write control registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      history_clear <= 1'b0;
+      gate_override <= '0;
+      map_address <= '0;
+      map_copy <= '0;
+      map_write_data <= '0;
+    end else begin
+      history_clear <= write_fire && (access_address == REG_CTRL) && access_write_data[0] && !run;
+      if (write_fire) begin
+        case (access_address)
+          REG_CTRL: begin
+            run <= access_write_data[0];
+          end
+          REG_GATE_OVERRIDE: begin
+            gate_override <= access_write_data[OVR_BITS-1:0];
+          end
+          REG_MAP_INDEX: begin
+            map_address <= access_write_data[MAP_ADDR_BITS-1:0];
+            map_copy <= access_write_data[13:12];
+          end
+          REG_MAP_WDATA_LO: begin
+            map_write_data[31:0] <= access_write_data;
+          end
+          REG_MAP_WDATA_HI: begin
+            map_write_data[63:32] <= access_write_data;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Step through a map command
+  // The strobe waits for the lanes' address stage to be idle. With RUN at 0 that takes one cycle.
+  assign lanes_idle = !(|lane_input_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_wait <= 1'b0;
+      map_strobe <= 1'b0;
+      map_capture <= 1'b0;
+      map_load <= 1'b0;
+      map_write_op <= 1'b0;
+    end else begin
+      map_wait <= map_start || (map_wait && !lanes_idle);
+      map_strobe <= map_wait && lanes_idle;
+      map_capture <= map_strobe && !map_write_op;
+      map_load <= map_capture;
+      if (map_start) begin
+        map_write_op <= access_write_data[0];
+      end
+    end
+  end
+
+  assign map_write = map_strobe && map_write_op;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      map_read[l] = map_strobe && !map_write_op && (map_copy == LANE_BITS'(l));
+    end
+  end
+
+  // Keep the word read back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_read_data <= '0;
+    end else if (map_load) begin
+      map_read_data <= lane_word[map_copy];
+    end
+  end
+
+  // Count drops
+  assign group = access_address[REG_ADDR_BITS-1:2];
+  assign member = access_address[1:0];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_count
+    drop_counter u_lane_full (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(write_fire && (group == REG_DROP_LANE_FULL[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .step(drop_full[l]),
+      .count(lane_full_count[l])
+    );
+
+    drop_counter u_owner (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(write_fire && (group == REG_DROP_OWNER[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .step(drop_owner[l]),
+      .count(owner_count[l])
+    );
+
+    drop_counter u_duplicate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(write_fire && (group == REG_DROP_DUPLICATE[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .step(drop_duplicate[l]),
+      .count(duplicate_count[l])
+    );
+
+    drop_counter u_no_station (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(write_fire && (group == REG_DROP_NO_STATION[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .step(drop_no_station[l]),
+      .count(no_station_count[l])
+    );
+  end
+
+  for (genvar s = 0; s < STATIONS; s++) begin : g_station_count
+    drop_counter #(
+      .STEP_BITS(3)
+    ) u_station_reset (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(write_fire && (group == REG_DROP_STATION_RESET[REG_ADDR_BITS-1:2]) && (member == 2'(s))),
+      .step(station_reset_drops[s]),
+      .count(station_reset_count[s])
+    );
+
+    // Add the chambers dropped in one cycle
+    always_comb begin
+      stage_full_step[s] = '0;
+      for (int c = 0; c < CHAMBERS; c++) begin
+        stage_full_step[s] = stage_full_step[s] + 4'(stage_full_drops[s][c]);
+      end
+    end
+
+    drop_counter #(
+      .STEP_BITS(4)
+    ) u_stage_full (
+      .clk(clk),
+      .rst_n(rst_n),
+      .clear(write_fire && (group == REG_DROP_STAGE_FULL[REG_ADDR_BITS-1:2]) && (member == 2'(s))),
+      .step(stage_full_step[s]),
+      .count(stage_full_count[s])
+    );
+  end
+
+  // Select read data
+  always_comb begin
+    read_data = '0;
+    case (access_address)
+      REG_ID: begin
+        read_data = ID_VALUE;
+      end
+      REG_CTRL: begin
+        read_data[0] = run;
+      end
+      REG_GATE_OVERRIDE: begin
+        read_data[OVR_BITS-1:0] = gate_override;
+      end
+      REG_STATUS: begin
+        read_data[STATIONS-1:0] = station_in_reset;
+        read_data[4] = history_live;
+        read_data[5] = run;
+      end
+      REG_MAP_INDEX: begin
+        read_data[MAP_ADDR_BITS-1:0] = map_address;
+        read_data[13:12] = map_copy;
+      end
+      REG_MAP_WDATA_LO: begin
+        read_data = map_write_data[31:0];
+      end
+      REG_MAP_WDATA_HI: begin
+        read_data = map_write_data[63:32];
+      end
+      REG_MAP_RDATA_LO: begin
+        read_data = map_read_data[31:0];
+      end
+      REG_MAP_RDATA_HI: begin
+        read_data = map_read_data[63:32];
+      end
+      default: begin
+        case (group)
+          REG_DROP_LANE_FULL[REG_ADDR_BITS-1:2]: begin
+            read_data[COUNTER_BITS-1:0] = lane_full_count[member];
+          end
+          REG_DROP_OWNER[REG_ADDR_BITS-1:2]: begin
+            read_data[COUNTER_BITS-1:0] = owner_count[member];
+          end
+          REG_DROP_DUPLICATE[REG_ADDR_BITS-1:2]: begin
+            read_data[COUNTER_BITS-1:0] = duplicate_count[member];
+          end
+          REG_DROP_NO_STATION[REG_ADDR_BITS-1:2]: begin
+            read_data[COUNTER_BITS-1:0] = no_station_count[member];
+          end
+          REG_DROP_STATION_RESET[REG_ADDR_BITS-1:2]: begin
+            read_data[COUNTER_BITS-1:0] = station_reset_count[member];
+          end
+          REG_DROP_STAGE_FULL[REG_ADDR_BITS-1:2]: begin
+            read_data[COUNTER_BITS-1:0] = stage_full_count[member];
+          end
+          default: begin
+          end
+        endcase
+      end
+    endcase
+  end
+
+endmodule
