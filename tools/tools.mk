@@ -12,6 +12,7 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 # Place and route
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+PNR_OPTIONS := tools/router_options.tcl
 
 # Simulation
 SIM = poppy sim
@@ -40,5 +41,5 @@ endef
 define run_layout_stage
 	mkdir -p $(2)/logs
 	BUILD_DIR='$(2)' FLOW_SETTINGS='$(3)' NETLIST='$(4)' SDC_FILE='$(5)' THREADS='$(THREADS)' \
-	$(PNR) $(1) 2>&1 | tee $(6)
+	ROUTER_OPTIONS='$(PNR_OPTIONS)' $(PNR) $(1) 2>&1 | tee $(6)
 endef

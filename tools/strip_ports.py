@@ -1,0 +1,18 @@
+# Output ports taken off a netlist copy for the equivalence check
+
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+for port in ports:
+    # Drop the port from the module header and keep its net as a wire
+    header, count = re.subn(r"\n\s*%s,|,\n\s*%s\)" % (re.escape(port), re.escape(port)),
+                            lambda match: ")" if match.group(0).endswith(")") else "", text, count=1)
+    body, declared = re.subn(r"\n(\s*)output (\[\d+:\d+\] )?%s;" % re.escape(port), r"\n\1wire \2%s;" % port,
+                             header, count=1)
+    if not count or not declared:
+        sys.exit(f"strip ports: {port} is no output port of {source}")
+    text = body
+    print(f"strip ports: took {port} off {target}")
+open(target, "w").write(text)
