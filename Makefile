@@ -5,13 +5,15 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL := rtl/router_pkg.sv $(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth-station_queue place-station_queue views-station_queue check-floorplan-station_queue \
-	check-floorplan-cases synth-readout_router FORCE
+.PHONY: all synth-station_queue place-station_queue route-station_queue gds-station_queue views-station_queue \
+	final-station_queue equiv-station_queue equiv-placed-station_queue equiv-routed-station_queue \
+	check-floorplan-station_queue check-floorplan-cases synth-readout_router FORCE
 all: place-station_queue synth-readout_router
 
 # Content stamps
@@ -58,6 +60,16 @@ $(eval $(call station_stage,5_global_place,global_place,$(STATION)/4_grid.odb))
 $(eval $(call station_stage,6_scan_stitch,scan_stitch,$(STATION)/5_global_place.odb))
 $(eval $(call station_stage,7_detail_place,detail_place,$(STATION)/6_scan_stitch.odb))
 
+# Routing stages of the partition
+STATION_ROUTING := flow/station_queue/corners.tcl $(PNR_OPTIONS)
+
+$(eval $(call station_stage,8_clock_tree,clock_tree,$(STATION)/7_detail_place.odb $(STATION_ROUTING)))
+$(eval $(call station_stage,9_global_route,global_route,$(STATION)/8_clock_tree.odb $(STATION_ROUTING)))
+$(eval $(call station_stage,10_detail_route,detail_route,$(STATION)/9_global_route.odb $(STATION_ROUTING)))
+$(eval $(call station_stage,11_eco,eco,$(STATION)/10_detail_route.odb $(STATION_ROUTING)))
+$(eval $(call station_stage,12_fill,fill,$(STATION)/11_eco.odb $(STATION_ROUTING)))
+$(eval $(call station_stage,final,final,$(STATION)/12_fill.odb $(STATION_ROUTING)))
+
 $(STATION)/placed_timing.inputs: $(STATION)/7_detail_place.odb FORCE
 	@$(call update_stamp,$(PNR_VERSION) $(THREADS),$(STATION_FLOW) flow/station_queue/placed_timing.tcl $<)
 
@@ -68,17 +80,82 @@ $(STATION)/reports/placed_timing.txt: $(STATION)/placed_timing.inputs
 place-station_queue: $(STATION)/reports/placed_timing.txt
 	@cat $<
 
-# Views of the placed partition for the top, timed without port drivers
+# Routed partition
+STATION_CORNERS := slow typ fast
+
+final-station_queue: $(STATION)/final.odb $(STATION)/final.gds $(STATION)/station_queue.lef \
+	$(foreach corner,$(STATION_CORNERS),$(STATION)/station_queue_$(corner).lib)
+	@cat $(STATION)/reports/final.txt
+
+route-station_queue: $(STATION)/final.odb
+	@cat $(STATION)/reports/final.txt
+
+# GDS of the routed partition, with the cells' and the SRAMs' own layouts read from the kit
+STATION_GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(STATION_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+STATION_GDS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(STATION_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+STATION_GDS_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+
+gds-station_queue: $(STATION)/final.gds
+
+$(STATION)/gds.inputs: $(STATION)/final.odb FORCE
+	@$(call update_stamp,$(KLAYOUT_VERSION) $(STATION_GDS_LEFS) $(STATION_GDS_CELLS),flow/common/merge_gds.py $(STATION)/final.def)
+
+$(STATION)/final.gds: $(STATION)/gds.inputs
+	@echo "layout: GDS merge"
+	klayout -zz -r flow/common/merge_gds.py -rd def_file=$(STATION)/final.def -rd gds_file=$@ \
+		-rd lef_files="$(STATION_GDS_LEFS)" -rd cell_files="$(STATION_GDS_CELLS)" \
+		-rd map_file=$(STATION_GDS_MAP) 2>&1 | tee $(STATION)/logs/gds.log
+
+# Views of the routed partition for the top, timed without port drivers, one session a corner
 STATION_VIEWS_SDC := constraints/station_queue_views.sdc
 
-views-station_queue: $(STATION)/station_queue.lef
+views-station_queue: $(STATION)/station_queue.lef $(foreach corner,$(STATION_CORNERS),$(STATION)/station_queue_$(corner).lib)
 
-$(STATION)/views.inputs: $(STATION)/7_detail_place.odb FORCE
-	@$(call update_stamp,$(PNR_VERSION) $(THREADS),$(STATION_FLOW) $(STATION_VIEWS_SDC) flow/station_queue/views.tcl $<)
+$(STATION)/views.inputs: $(STATION)/final.odb FORCE
+	@$(call update_stamp,$(PNR_VERSION) $(THREADS),$(STATION_FLOW) $(STATION_VIEWS_SDC) flow/station_queue/views.tcl \
+		flow/station_queue/abstract.tcl $< $(STATION)/final.spef)
 
-$(STATION)/station_queue.lef $(STATION)/station_queue_slow.lib &: $(STATION)/views.inputs
-	@echo "layout: views"
-	$(call run_layout_stage,flow/station_queue/views.tcl,$(STATION),$(STATION_SETTINGS),$(STATION)/synth.v,$(STATION_VIEWS_SDC),$(STATION)/logs/9_views.log)
+$(STATION)/station_queue_%.lib: export VIEW_CORNER = $(patsubst station_queue_%.lib,%,$(notdir $@))
+$(STATION)/station_queue_%.lib: $(STATION)/views.inputs
+	@echo "layout: $* timing view"
+	$(call run_layout_stage,flow/station_queue/views.tcl,$(STATION),$(STATION_SETTINGS),$(STATION)/synth.v,$(STATION_VIEWS_SDC),$(STATION)/logs/views_$*.log)
+
+$(STATION)/station_queue.lef: $(STATION)/views.inputs
+	@echo "layout: abstract"
+	$(call run_layout_stage,flow/station_queue/abstract.tcl,$(STATION),$(STATION_SETTINGS),$(STATION)/synth.v,$(STATION_VIEWS_SDC),$(STATION)/logs/abstract.log)
+
+# Equivalence of the scan-stitched placed netlist and of the routed netlist with the RTL
+#
+# Both are compared in functional mode, with scan enable held low and the scan outputs taken off.
+STATION_EQUIV_HOLD := scan_en=0
+STATION_EQUIV_REMOVE := scan_out
+STATION_EQUIV_CLOCKS := core_clk rd_clk
+
+equiv-station_queue: equiv-placed-station_queue equiv-routed-station_queue
+
+equiv-placed-station_queue: $(STATION)/equiv/placed/passed
+
+equiv-routed-station_queue: $(STATION)/equiv/routed/passed
+
+$(STATION)/placed_netlist.inputs: $(STATION)/7_detail_place.odb FORCE
+	@$(call update_stamp,$(PNR_VERSION) $(THREADS),$(STATION_FLOW) flow/station_queue/placed_netlist.tcl $<)
+
+$(STATION)/7_detail_place.v: $(STATION)/placed_netlist.inputs
+	$(call run_layout_stage,flow/station_queue/placed_netlist.tcl,$(STATION),$(STATION_SETTINGS),$(STATION)/synth.v,$(STATION_SDC),$(STATION)/logs/placed_netlist.log)
+
+$(STATION)/equiv/%/passed: $(STATION)/equiv/%.inputs
+	$(call run_equivalence,station_queue,$(if $(filter placed,$*),$(STATION)/7_detail_place.v,$(STATION)/final.v),$(STATION)/equiv/$*,$(RTL),$(STATION_MACROS),$(STATION_EQUIV_CLOCKS),$(STATION_EQUIV_HOLD),$(STATION_EQUIV_REMOVE),$(STATION)/synth/stages)
+	@touch $@
+
+$(STATION)/equiv/placed.inputs: $(STATION)/7_detail_place.v FORCE
+	@$(call update_stamp,$(EQUIV_VERSION) $(SYNTH_VERSION),$(RTL) $(EQUIV_FILES) $<)
+
+$(STATION)/equiv/routed.inputs: $(STATION)/final.odb FORCE
+	@$(call update_stamp,$(EQUIV_VERSION) $(SYNTH_VERSION),$(RTL) $(EQUIV_FILES) $(STATION)/final.v)
 
 # Floorplan and scan targets of the placed partition
 check-floorplan-station_queue: $(STATION)/7_detail_place.odb
@@ -115,3 +192,9 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 
 # Top level layout
 -include flow/readout_router/rules.mk
+
+# Own measurements and tests
+include scripts/scripts.mk
+
+# Continuous integration
+include ci.mk

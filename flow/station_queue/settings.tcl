@@ -5,9 +5,10 @@ set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # Floorplan
 #
-# Tree, repair and hold buffers add 15 to 20% of cell area by the final database, whose target is
-# 52%, so the first placement is sized at 44% of the core less the macros and their halos.
-set target_utilization 0.44
+# The scan swap, port buffers, tree, repair and hold buffers and the input diodes add about 11% to
+# the cell area that the floorplan counts. The final database's target is 52%, so the first
+# placement is sized at 47% of the core less the macros and their halos.
+set target_utilization 0.47
 set utilization_tolerance 0.03
 set aspect_ratio 1.0
 set core_margin_x 11.52
@@ -45,4 +46,45 @@ set scan_master sg13g2_sdfrbp_1
 set scan_chains {
     0 core_clk
     1 rd_clk
+}
+
+# Clock tree
+#
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives eight sinks at most.
+# The tree is held well inside the 0.5 ns skew target, because routing and the corners add to it.
+set cts_cluster_size 8
+set clock_skew_bound 0.15
+
+# Timing repair
+#
+# The SRAM data, address and control pins need far more hold than a flop, so the paths into them
+# are repaired to 0.1 ns and all others to 0.05 ns.
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set setup_margin 0.0
+
+# Global route
+#
+# Crowded Metal2 slows detailed routing most, so its capacity is cut hardest. Metal1 takes the same
+# cut, since the rails and the cells' own pins already fill most of it.
+set layer_adjustments {
+    Metal1 0.65
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+set diode_master sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Detailed route and fill
+set route_end_iteration 64
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Timing views, with the Liberty corners of the cells and of the SRAMs
+set view_corners {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }

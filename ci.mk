@@ -1,0 +1,51 @@
+# Continuous integration
+#
+# The checks that every landing must pass, in about 20 minutes: the function checks of the
+# sign-off command at both levels, the partition's flow through scan stitching after global
+# placement with its placed-design rules, equivalence of that netlist with the RTL, the early
+# sign-off run of every level, and the floorplan and scan targets.
+
+SIGNOFF = signoff
+CI := $(BUILD)/ci
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early check-placed-station_queue check-placed-cases
+
+ci: ci-function place-station_queue check-placed-station_queue check-placed-cases \
+	equiv-station_queue ci-early check-floorplan-station_queue check-floorplan-cases \
+	gated-share x-check scan-shift-station_queue scripts-cases
+	@echo "ci: PASS"
+
+# Run the function checks of both levels
+ci-function:
+	$(SIGNOFF) run signoff/readout_router.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_readout_router
+	$(SIGNOFF) run signoff/station_queue.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_station_queue
+
+# Hold the placed partition to the flow's rules in both modes
+check-placed-station_queue: $(STATION)/6_scan_stitch.odb
+	@for mode in func shift; do \
+		echo "check placed: station_queue, mode $$mode"; \
+		CHECK_STAGE=6_scan_stitch CHECK_MODE=$$mode \
+		$(call placed_check_command,$(STATION),$(STATION_SETTINGS),$(STATION_SDC)) || exit 1; \
+	done
+
+# Show that the rules fail on a constraint that matches nothing
+check-placed-cases: $(STATION)/6_scan_stitch.odb
+	@if CHECK_STAGE=6_scan_stitch CHECK_MODE=func \
+		$(call placed_check_command,$(STATION),$(STATION_SETTINGS),tests/cases/placed_unmatched_port.sdc) \
+		> $(CI)/placed_unmatched_port.txt 2>&1; then \
+		echo "check-placed-cases: a constraint on a missing port passed"; exit 1; \
+	elif grep -q "FAIL mode func: .*no_such_port" $(CI)/placed_unmatched_port.txt; then \
+		echo "check-placed-cases: the rules failed on the missing port, as they must"; \
+	else \
+		echo "check-placed-cases: the rules failed for another reason"; \
+		tail -5 $(CI)/placed_unmatched_port.txt; exit 1; \
+	fi
+
+placed_check_command = mkdir -p $(CI) && BUILD_DIR='$(1)' FLOW_SETTINGS='$(2)' SDC_FILE='$(3)' THREADS='$(THREADS)' \
+	$(PNR) scripts/check_placed.tcl
+
+# Run the early sign-off of each level
+ci-early: $(STATION)/7_detail_place.def $(TOP)/synth.v
+	$(SIGNOFF) run signoff/station_queue.toml --early $(STATION)/7_detail_place.def --out $(CI)/early_station_queue
+	$(SIGNOFF) run signoff/readout_router.toml --early $(TOP)/synth.v --out $(CI)/early_readout_router

@@ -1,0 +1,184 @@
+# Project scripts
+
+include tools/checks.mk
+
+SCRIPTS := $(BUILD)/scripts
+SCRIPT_CASES := $(SCRIPTS)/cases
+PARTITION_LEF ?= $(STATION)/station_queue.lef
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+macro_libs = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+macro_lefs = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: scripts scripts-cases gated-share gated-share-cases scan-shift-station_queue scan-shift-readout_router \
+	scan-shift-cases x-check x-check-netlist x-check-cases utilization-station_queue \
+	utilization-station_queue-placed utilization-readout_router utilization-readout_router-placed \
+	utilization-cases
+
+scripts: gated-share scan-shift-station_queue scan-shift-readout_router x-check x-check-netlist \
+	utilization-station_queue utilization-readout_router
+	@echo "scripts: PASS"
+
+scripts-cases: gated-share-cases scan-shift-cases x-check-cases utilization-cases
+	@echo "scripts-cases: PASS"
+
+# Show that a script fails on its bad input for the expected reason
+#
+# Each case target sets the command, its report, the line that the failure must print and a
+# description of the input.
+define expect_failure
+	@mkdir -p $(SCRIPT_CASES)
+	@if $(CASE_COMMAND) > $(CASE_REPORT) 2>&1; then \
+		echo "$@: the script passed $(CASE_INPUT)"; exit 1; \
+	elif grep -q "$(CASE_EXPECTED)" $(CASE_REPORT); then \
+		grep -m 3 "$(CASE_EXPECTED)" $(CASE_REPORT); \
+		echo "$@: the script failed on $(CASE_INPUT), as it must"; \
+	else \
+		echo "$@: the script failed for another reason"; tail -5 $(CASE_REPORT); exit 1; \
+	fi
+endef
+
+# Flops behind a regional gate
+#
+# The top's netlist comes first and the partition's follows, so that each partition instance
+# counts with the partition's own flops. Point GATED_NETLISTS at the final netlists once they exist.
+GATED_NETLISTS ?= $(TOP)/synth.v $(STATION)/synth.v
+GATED_SHARE = python3 -B scripts/gated_share.py --liberty $(CELL_LIB) \
+	$(foreach lib,$(call macro_libs,$(TOP_MACROS) $(STATION_MACROS)),--liberty $(lib)) \
+	--wrapper rtl/clock_gate.sv --rtl $(RTL)
+
+gated-share: $(GATED_NETLISTS)
+	@mkdir -p $(SCRIPTS)
+	$(GATED_SHARE) --design design.json $(foreach netlist,$^,--netlist $(netlist)) 2>&1 | tee $(SCRIPTS)/gated_share.txt
+
+gated-share-cases: CASE_COMMAND = $(GATED_SHARE) --netlist tests/cases/gated_share_free_clock.v --clocks core_clk,rd_clk
+gated-share-cases: CASE_REPORT = $(SCRIPT_CASES)/gated_share_free_clock.txt
+gated-share-cases: CASE_EXPECTED = gated share: the share of all flops is under the target
+gated-share-cases: CASE_INPUT = a netlist with most flops ungated
+gated-share-cases:
+	$(expect_failure)
+
+# Scan shift through every chain
+#
+# The netlists are written from the stitched layouts. The top's partitions take the partition's
+# routed netlist, whose chains its abstract stands for.
+SCAN_STATION_STAGE ?= 6_scan_stitch
+SCAN_TOP_STAGE ?= 6_scan_stitch
+SCAN_PARTITION_NETLIST ?= $(STATION)/final.v
+SCAN_SHIFT = python3 -B scripts/scan_shift.py --liberty $(CELL_LIB) --simulator '$(CHECK_SIMULATOR)'
+
+scan-shift-station_queue: $(STATION)/$(SCAN_STATION_STAGE).odb
+	NETLIST_DEF=$(STATION)/$(SCAN_STATION_STAGE).def NETLIST_OUT=$(SCRIPTS)/scan_shift/station_queue.v \
+	NETLIST_LEFS='$(CELL_LEFS) $(call macro_lefs,$(STATION_MACROS))' $(CHECK_PNR) scripts/write_netlist.tcl
+	$(SCAN_SHIFT) --netlist $(SCRIPTS)/scan_shift/station_queue.v \
+		$(foreach lib,$(call macro_libs,$(STATION_MACROS)),--macro-liberty $(lib)) \
+		--design designs/station_queue.json --work $(SCRIPTS)/scan_shift/station_queue 2>&1 \
+		| tee $(SCRIPTS)/scan_shift_station_queue.txt
+
+scan-shift-readout_router: $(TOP)/$(SCAN_TOP_STAGE).odb $(PARTITION_LEF) $(SCAN_PARTITION_NETLIST)
+	NETLIST_DEF=$(TOP)/$(SCAN_TOP_STAGE).def NETLIST_OUT=$(SCRIPTS)/scan_shift/readout_router.v \
+	NETLIST_LEFS='$(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)' $(CHECK_PNR) scripts/write_netlist.tcl
+	$(SCAN_SHIFT) --netlist $(SCRIPTS)/scan_shift/readout_router.v --netlist $(SCAN_PARTITION_NETLIST) \
+		$(foreach lib,$(call macro_libs,$(TOP_MACROS) $(STATION_MACROS)),--macro-liberty $(lib)) \
+		--design design.json --work $(SCRIPTS)/scan_shift/readout_router 2>&1 \
+		| tee $(SCRIPTS)/scan_shift_readout_router.txt
+
+scan-shift-cases: CASE_COMMAND = $(SCAN_SHIFT) --netlist tests/cases/scan_shift_enable_tied.v --clocks clock \
+	--resets reset_n --work $(SCRIPT_CASES)/scan_shift_enable_tied
+scan-shift-cases: CASE_REPORT = $(SCRIPT_CASES)/scan_shift_enable_tied.txt
+scan-shift-cases: CASE_EXPECTED = scan shift: the pattern did not appear
+scan-shift-cases: CASE_INPUT = a chain with one scan enable tied low
+scan-shift-cases:
+	$(expect_failure)
+
+# Control outputs after reset, four-state
+#
+# The RTL run takes the files of the design description. The netlist run takes the top's netlist
+# with the partition's, and the kit's SRAM models in their functional form.
+X_NETLISTS ?= $(TOP)/synth.v $(STATION)/synth.v
+X_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(TOP_MACROS) $(STATION_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+X_CHECK = python3 -B scripts/x_check.py --design design.json --package rtl/router_pkg.sv \
+	--bench tests/x_check/x_check_tb.sv --liberty $(CELL_LIB) \
+	$(foreach model,$(X_SRAM_MODELS),--macro-model $(model)) --simulator '$(CHECK_SIMULATOR)'
+
+x-check:
+	@mkdir -p $(SCRIPTS)
+	$(X_CHECK) --stimulus tests/x_check/x_check_resets.sv --work $(SCRIPTS)/x_check/rtl 2>&1 \
+		| tee $(SCRIPTS)/x_check_rtl.txt
+
+x-check-netlist: $(X_NETLISTS)
+	@mkdir -p $(SCRIPTS)
+	$(X_CHECK) --stimulus tests/x_check/x_check_resets.sv $(foreach netlist,$^,--netlist $(netlist)) \
+		--work $(SCRIPTS)/x_check/netlist 2>&1 | tee $(SCRIPTS)/x_check_netlist.txt
+
+x-check-cases: CASE_COMMAND = $(X_CHECK) --stimulus tests/cases/x_check_floating_reset.sv \
+	$(foreach netlist,$(X_NETLISTS),--netlist $(netlist)) --work $(SCRIPT_CASES)/x_check_floating_reset
+x-check-cases: CASE_REPORT = $(SCRIPT_CASES)/x_check_floating_reset.txt
+x-check-cases: CASE_EXPECTED = x check: .* control outputs are unknown after reset
+x-check-cases: CASE_INPUT = a reset sequence that leaves rd_rst_n floating
+x-check-cases: $(X_NETLISTS)
+	$(expect_failure)
+
+# Utilization, channels and the middle of the spine
+#
+# The final database is held to its target. At placement the partition's figure is reported only,
+# while the top's channels and middle are held at every stage.
+UTILIZATION = $(CHECK_LAYOUT_READER) scripts/utilization.tcl
+TOP_UTILIZATION_VIEWS := PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(STATION)/station_queue_slow.lib
+
+utilization-station_queue: $(STATION)/final.odb
+	@mkdir -p $(SCRIPTS)
+	UTIL_DEF=$(STATION)/final.def UTIL_STAGE=final UTIL_SETTINGS=$(STATION_SETTINGS) $(UTILIZATION) \
+		2>&1 | tee $(SCRIPTS)/utilization_station_queue.txt
+
+utilization-station_queue-placed: $(STATION)/7_detail_place.odb
+	@mkdir -p $(SCRIPTS)
+	UTIL_DEF=$(STATION)/7_detail_place.def UTIL_STAGE=placed UTIL_SETTINGS=$(STATION_SETTINGS) $(UTILIZATION) \
+		2>&1 | tee $(SCRIPTS)/utilization_station_queue_placed.txt
+
+utilization-readout_router: $(TOP)/final.odb $(PARTITION_LEF)
+	@mkdir -p $(SCRIPTS)
+	UTIL_DEF=$(TOP)/final.def UTIL_STAGE=final UTIL_SETTINGS=$(TOP_SETTINGS) $(TOP_UTILIZATION_VIEWS) \
+		$(UTILIZATION) 2>&1 | tee $(SCRIPTS)/utilization_readout_router.txt
+
+utilization-readout_router-placed: $(TOP)/7_detail_place.odb $(PARTITION_LEF)
+	@mkdir -p $(SCRIPTS)
+	UTIL_DEF=$(TOP)/7_detail_place.def UTIL_STAGE=placed UTIL_SETTINGS=$(TOP_SETTINGS) $(TOP_UTILIZATION_VIEWS) \
+		$(UTILIZATION) 2>&1 | tee $(SCRIPTS)/utilization_readout_router_placed.txt
+
+utilization-cases: CASE_COMMAND = UTIL_DEF=tests/cases/utilization_wide_channels.def UTIL_STAGE=placed \
+	UTIL_SETTINGS=$(TOP_SETTINGS) PARTITION_LEF=tests/cases/utilization_partition.lef PARTITION_LIB=none $(UTILIZATION)
+utilization-cases: CASE_REPORT = $(SCRIPT_CASES)/utilization_wide_channels.txt
+utilization-cases: CASE_EXPECTED = utilization: FAIL  channel between
+utilization-cases: CASE_INPUT = a top placement with 500 um channels
+utilization-cases:
+	$(expect_failure)
+
+# Layout pictures
+#
+# The flow platform's technology LEF spells one keyword in mixed case, which the picture tool's
+# DEF reader refuses, so a corrected copy is made at run time in the build folder.
+PICTURES := $(BUILD)/pictures
+PICTURE_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_TECH_LEF := $(PICTURES)/sg13g2_tech.lef
+PICTURE_SRAM_LEFS := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+PICTURE_STAGE ?= 7_detail_place
+picture_command = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_TECH_LEF) $(PICTURE_PLATFORM_LEF)/sg13g2_stdcell.lef $(PICTURE_SRAM_LEFS) $(2)' \
+	PICTURE_DEF='$(1)' PICTURE_PNG='$(abspath $(3))' PICTURE_WIDTH=600 $(LAYOUT_READER) scripts/layout_picture.tcl 2>&1 | tail -2
+
+.PHONY: pictures
+pictures: doc/images/station_queue.png doc/images/readout_router.png
+
+$(PICTURE_TECH_LEF): $(PICTURE_PLATFORM_LEF)/sg13g2_tech.lef
+	@mkdir -p $(PICTURES)
+	sed 's/^ViaRULE /VIARULE /' $< > $@
+
+doc/images/station_queue.png: $(STATION)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	$(call picture_command,$<,,$@)
+
+doc/images/readout_router.png: $(TOP)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) $(PARTITION_LEF) scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	$(call picture_command,$<,$(PARTITION_LEF),$@)

@@ -1,0 +1,69 @@
+# Station queue partition: implementation settings
+include = "signoff/station_queue.limits.toml"
+design = "designs/station_queue.json"
+
+[files]
+synth = "build/station_queue/synth.v"
+def = "build/station_queue/final.def"
+gds = "build/station_queue/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The map SRAMs of the top, for the top's testbench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/station_queue.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/station_queue.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout"
+
+# Port budgets of the partition, from the top's interface plan (see constraints/station_queue.sdc)
+[[timing.port]]
+name = ["in_req*", "in_valid", "core_rst_n", "st_ready", "st_xoff*", "rd_rst_n"]
+input_ns = [0.2, 4.0]
+
+[[timing.port]]
+name = ["busy", "drop*"]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = ["rd_busy"]
+output_ns = [0.0, 10.9]
+
+[[timing.port]]
+name = ["st_req*", "st_valid"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive synchronized from the top, whose reset synchronizers take the scan bypass"
+
+# Queue pointers cross between the write and read sides in Gray code, through three-flop
+# synchronizers; the queue data itself crosses inside the two-port SRAMs.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_writer[*].u_writer.write_gray", "u_reader.read_gray"]
+stages = 3
+reason = "Gray-coded queue pointers, one bit changing per update"
