@@ -3,7 +3,6 @@
 module clock_control
   import router_pkg::LANES;
   import router_pkg::STATIONS;
-  import router_pkg::CHAMBERS;
   import router_pkg::OVR_BITS;
   import router_pkg::OVR_STATION_CORE;
   import router_pkg::OVR_LANE;
@@ -30,18 +29,15 @@ module clock_control
   input  logic [STATIONS-1:0]               station_busy,
   input  logic [STATIONS-1:0]               station_rd_busy,
   input  logic [STATIONS-1:0]               slice_holding,
-  input  logic [LANES-1:0]                  lane_input_valid,
+  input  logic [LANES-1:0]                  lane_busy,
   input  logic [LANES-1:0]                  lane_read_valid,
-  input  logic [LANES-1:0]                  lane_word_valid,
-  input  logic [LANES-1:0]                  lane_not_empty,
-  input  logic                              map_strobe,
+  input  logic                              xbar_busy,
   input  logic                              map_busy,
   input  logic                              access_pending,
   input  logic                              history_clear,
   input  logic                              history_live,
-  input  logic [4*LANES-1:0]                filter_drops,
-  input  logic [STATIONS-1:0][2:0]          station_reset_drops,
-  input  logic [STATIONS-1:0][CHAMBERS-1:0] stage_full_drops,
+  input  logic                              filter_count_clear,
+  input  logic [STATIONS-1:0]               stage_full_clear,
   input  logic                              nbrw_input_valid,
   input  logic                              nbre_input_valid,
   output logic [STATIONS-1:0]               station_core_clk,
@@ -64,17 +60,20 @@ module clock_control
 
   logic [STATIONS-1:0] station_work;
   logic [STATIONS-1:0] station_hold;
+  logic [STATIONS-1:0] station_released;
   logic [STATIONS-1:0] station_enable;
-  logic [LANES-1:0]    lane_work;
   logic [LANES-1:0]    lane_hold;
+  logic [LANES-1:0]    lane_released;
   logic [LANES-1:0]    lane_enable;
+  logic                decision_valid;
   logic                filter_work;
   logic                filter_hold;
+  logic                filter_released;
   logic                filter_enable;
   logic                regs_work;
   logic                regs_hold;
+  logic                regs_released;
   logic                regs_enable;
-  logic                any_drop;
   logic [STATIONS-1:0] busy_seen;
   logic [STATIONS-1:0] rd_override;
   logic [STATIONS-1:0] rd_work;
@@ -208,12 +207,20 @@ module clock_control
     .rst_sync_n(station_rd_rst_n[3])
   );
 
+  // Flag a request at the decision stage after the edge
+  // A lane's clock runs whenever its address stage holds a candidate, so that stage is what the decision stage holds next.
+  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      decision_valid <= 1'b0;
+    end else begin
+      decision_valid <= |lane_read_valid;
+    end
+  end
+
   // Collect work on the core clock
-  assign any_drop = (|filter_drops) || (|station_reset_drops);
-  assign station_work = station_out_valid | station_busy;
-  assign lane_work = lane_input_valid | lane_read_valid | lane_word_valid | {LANES{map_strobe}};
-  assign filter_work = (|lane_word_valid) || (|lane_not_empty) || (|station_out_valid) || any_drop || history_clear || history_live;
-  assign regs_work = access_pending || map_busy || any_drop || (|stage_full_drops);
+  assign station_work = station_out_valid | station_busy | stage_full_clear;
+  assign filter_work = decision_valid || xbar_busy || history_live || history_clear || filter_count_clear;
+  assign regs_work = access_pending || map_busy;
 
   // Hold each core gate one more cycle
   // The hold-over samples the work alone, not the enable, or a gate would never close again.
@@ -223,7 +230,7 @@ module clock_control
       filter_hold <= 1'b0;
       regs_hold <= 1'b0;
     end else begin
-      lane_hold <= lane_work;
+      lane_hold <= lane_busy;
       filter_hold <= filter_work;
       regs_hold <= regs_work;
     end
@@ -243,11 +250,39 @@ module clock_control
     assign station_hold[s] = hold;
   end
 
+  // Keep each core gate open through a reset
+  // Each gate takes the reset from a flop of its own rather than from the synchronized reset net, whose buffer tree is too slow for the enable. The flop releases one edge after the reset, so the gate stays open one cycle longer.
+  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      lane_released <= '0;
+      filter_released <= 1'b0;
+      regs_released <= 1'b0;
+    end else begin
+      lane_released <= '1;
+      filter_released <= 1'b1;
+      regs_released <= 1'b1;
+    end
+  end
+
+  for (genvar s = 0; s < STATIONS; s++) begin : g_station_released
+    logic released;
+
+    always_ff @(posedge core_clk or negedge station_core_rst_n[s]) begin
+      if (!station_core_rst_n[s]) begin
+        released <= 1'b0;
+      end else begin
+        released <= 1'b1;
+      end
+    end
+
+    assign station_released[s] = released;
+  end
+
   // Form the core enables
-  assign station_enable = station_work | station_hold | gate_override[OVR_STATION_CORE +: STATIONS] | ~station_core_rst_n;
-  assign lane_enable = lane_work | lane_hold | gate_override[OVR_LANE +: LANES] | {LANES{!core_side_rst_n}};
-  assign filter_enable = filter_work || filter_hold || gate_override[OVR_FILTER] || !core_side_rst_n;
-  assign regs_enable = regs_work || regs_hold || gate_override[OVR_REGS] || !core_side_rst_n;
+  assign station_enable = station_work | station_hold | gate_override[OVR_STATION_CORE +: STATIONS] | ~station_released;
+  assign lane_enable = lane_busy | lane_hold | gate_override[OVR_LANE +: LANES] | ~lane_released;
+  assign filter_enable = filter_work || filter_hold || gate_override[OVR_FILTER] || !filter_released;
+  assign regs_enable = regs_work || regs_hold || gate_override[OVR_REGS] || !regs_released;
 
   // Gate the core clock
   clock_gate u_gate_station0 (

@@ -15,7 +15,7 @@ module fanout_xbar
   input  logic [LANES-1:0][PAYLOAD_BITS-1:0]           push_payload,
   input  logic [STATIONS-1:0]                          station_rst_n,
   output logic [LANES-1:0]                             lane_full,
-  output logic [LANES-1:0]                             lane_not_empty,
+  output logic                                         busy,
   output logic [STATIONS-1:0][REQ_BITS-1:0]            out_req,
   output logic [STATIONS-1:0]                          out_valid,
   output logic [STATIONS-1:0][2:0]                     station_drops
@@ -30,6 +30,9 @@ module fanout_xbar
   logic [LANES-1:0][INDEX_BITS-1:0]                                  write_index;
   logic [LANES-1:0][INDEX_BITS-1:0]                                  read_index;
   logic [LANES-1:0][COUNT_BITS-1:0]                                  count;
+  logic [LANES-1:0][COUNT_BITS-1:0]                                  count_next;
+  logic [LANES-1:0]                                                  lane_not_empty;
+  logic [LANES-1:0]                                                  filled_next;
   logic [LANES-1:0][STATIONS-1:0]                                    served;
   logic [LANES-1:0][STATIONS-1:0][CHAMBERS-1:0]                      head_masks;
   logic [LANES-1:0][PAYLOAD_BITS-1:0]                                head_payload;
@@ -96,6 +99,18 @@ module fanout_xbar
   end
 
   // Advance the lane FIFOs
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      count_next[l] = count[l];
+      if (push[l] && !pop[l]) begin
+        count_next[l] = count[l] + 1'b1;
+      end else if (pop[l] && !push[l]) begin
+        count_next[l] = count[l] - 1'b1;
+      end
+      filled_next[l] = (count_next[l] != '0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -103,6 +118,7 @@ module fanout_xbar
       count <= '0;
       served <= '0;
     end else begin
+      count <= count_next;
       for (int l = 0; l < LANES; l++) begin
         if (push[l]) begin
           write_index[l] <= write_index[l] + 1'b1;
@@ -112,11 +128,6 @@ module fanout_xbar
           served[l] <= '0;
         end else begin
           served[l] <= served[l] | taken[l];
-        end
-        if (push[l] && !pop[l]) begin
-          count[l] <= count[l] + 1'b1;
-        end else if (pop[l] && !push[l]) begin
-          count[l] <= count[l] - 1'b1;
         end
       end
     end
@@ -148,6 +159,15 @@ module fanout_xbar
           last_lane[s] <= grant_lane[s];
         end
       end
+    end
+  end
+
+  // Flag requests left after the edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (|filled_next) || (|(grant & ~in_reset));
     end
   end
 

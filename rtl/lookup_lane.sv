@@ -9,10 +9,12 @@ module lookup_lane
   input  logic                         run,
   input  logic [CAND_BITS-1:0]         cand,
   input  logic                         cand_valid,
+  input  logic                         map_strobe_next,
   input  logic                         map_write,
   input  logic                         map_read,
   input  logic [MAP_ADDR_BITS-1:0]     map_address,
   input  logic [MAP_BITS-1:0]          map_write_data,
+  output logic                         busy,
   output logic                         input_valid,
   output logic                         read_valid,
   output logic                         word_valid,
@@ -57,6 +59,16 @@ module lookup_lane
       if (cand_valid && run) begin
         input_cand <= cand;
       end
+    end
+  end
+
+  // Flag work in the lane after the edge
+  // Each stage takes what the stage before it holds, because the lane clock runs while any stage is full.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (cand_valid && run) || input_valid || read_valid || map_strobe_next;
     end
   end
 

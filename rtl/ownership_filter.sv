@@ -131,11 +131,14 @@ module ownership_filter
       now <= '0;
       next_slot <= '0;
       entry_live <= '0;
+      history_live <= 1'b0;
       entry_key <= '0;
       entry_stamp <= '0;
     end else begin
       now <= now_next;
       next_slot <= next_slot + push_count;
+      // Every push takes a slot, so any push leaves a live entry behind.
+      history_live <= (|push) || ((|(entry_live & ~entry_expire)) && !clear);
       for (int i = 0; i < HISTORY_DEPTH; i++) begin
         if (entry_write[i]) begin
           entry_live[i] <= 1'b1;
@@ -147,7 +150,5 @@ module ownership_filter
       end
     end
   end
-
-  assign history_live = |entry_live;
 
 endmodule

@@ -73,6 +73,7 @@ module readout_router
   logic                                         east_valid;
   logic [LANES-1:0][CAND_BITS-1:0]              lane_cand;
   logic [LANES-1:0]                             lane_cand_valid;
+  logic [LANES-1:0]                             lane_busy;
   logic [LANES-1:0]                             lane_input_valid;
   logic [LANES-1:0]                             lane_read_valid;
   logic [LANES-1:0]                             lane_word_valid;
@@ -85,13 +86,15 @@ module readout_router
   logic [LANES-1:0][PAYLOAD_BITS-1:0]           lane_payload;
   logic [LANES-1:0]                             push;
   logic [LANES-1:0]                             lane_full;
-  logic [LANES-1:0]                             lane_not_empty;
+  logic                                         xbar_busy;
   logic [LANES-1:0]                             drop_owner;
   logic [LANES-1:0]                             drop_no_station;
   logic [LANES-1:0]                             drop_duplicate;
   logic [LANES-1:0]                             drop_full;
   logic                                         history_live;
   logic                                         history_clear;
+  logic                                         filter_count_clear;
+  logic [STATIONS-1:0]                          stage_full_clear;
   logic [STATIONS-1:0][REQ_BITS-1:0]            out_req;
   logic [STATIONS-1:0]                          out_valid;
   logic [STATIONS-1:0][2:0]                     station_reset_drops;
@@ -106,7 +109,7 @@ module readout_router
   logic                                         run;
   logic [OVR_BITS-1:0]                          gate_override;
   logic                                         map_busy;
-  logic                                         map_strobe;
+  logic                                         map_strobe_next;
   logic                                         map_write;
   logic [LANES-1:0]                             map_read;
   logic [MAP_ADDR_BITS-1:0]                     map_address;
@@ -140,18 +143,15 @@ module readout_router
     .station_busy(station_busy),
     .station_rd_busy(station_rd_busy),
     .slice_holding(slice_holding),
-    .lane_input_valid(lane_input_valid),
+    .lane_busy(lane_busy),
     .lane_read_valid(lane_read_valid),
-    .lane_word_valid(lane_word_valid),
-    .lane_not_empty(lane_not_empty),
-    .map_strobe(map_strobe),
+    .xbar_busy(xbar_busy),
     .map_busy(map_busy),
     .access_pending(access_pending),
     .history_clear(history_clear),
     .history_live(history_live),
-    .filter_drops({drop_full, drop_duplicate, drop_no_station, drop_owner}),
-    .station_reset_drops(station_reset_drops),
-    .stage_full_drops(stage_full_drops),
+    .filter_count_clear(filter_count_clear),
+    .stage_full_clear(stage_full_clear),
     .nbrw_input_valid(nbrw_input_valid),
     .nbre_input_valid(nbre_input_valid),
     .station_core_clk(station_core_clk),
@@ -210,10 +210,12 @@ module readout_router
     .run(run),
     .cand(lane_cand[0]),
     .cand_valid(lane_cand_valid[0]),
+    .map_strobe_next(map_strobe_next),
     .map_write(map_write),
     .map_read(map_read[0]),
     .map_address(map_address),
     .map_write_data(map_write_data),
+    .busy(lane_busy[0]),
     .input_valid(lane_input_valid[0]),
     .read_valid(lane_read_valid[0]),
     .word_valid(lane_word_valid[0]),
@@ -232,10 +234,12 @@ module readout_router
     .run(run),
     .cand(lane_cand[1]),
     .cand_valid(lane_cand_valid[1]),
+    .map_strobe_next(map_strobe_next),
     .map_write(map_write),
     .map_read(map_read[1]),
     .map_address(map_address),
     .map_write_data(map_write_data),
+    .busy(lane_busy[1]),
     .input_valid(lane_input_valid[1]),
     .read_valid(lane_read_valid[1]),
     .word_valid(lane_word_valid[1]),
@@ -254,10 +258,12 @@ module readout_router
     .run(run),
     .cand(lane_cand[2]),
     .cand_valid(lane_cand_valid[2]),
+    .map_strobe_next(map_strobe_next),
     .map_write(map_write),
     .map_read(map_read[2]),
     .map_address(map_address),
     .map_write_data(map_write_data),
+    .busy(lane_busy[2]),
     .input_valid(lane_input_valid[2]),
     .read_valid(lane_read_valid[2]),
     .word_valid(lane_word_valid[2]),
@@ -276,10 +282,12 @@ module readout_router
     .run(run),
     .cand(lane_cand[3]),
     .cand_valid(lane_cand_valid[3]),
+    .map_strobe_next(map_strobe_next),
     .map_write(map_write),
     .map_read(map_read[3]),
     .map_address(map_address),
     .map_write_data(map_write_data),
+    .busy(lane_busy[3]),
     .input_valid(lane_input_valid[3]),
     .read_valid(lane_read_valid[3]),
     .word_valid(lane_word_valid[3]),
@@ -323,7 +331,7 @@ module readout_router
     .push_payload(lane_payload),
     .station_rst_n(station_core_rst_n),
     .lane_full(lane_full),
-    .lane_not_empty(lane_not_empty),
+    .busy(xbar_busy),
     .out_req(out_req),
     .out_valid(out_valid),
     .station_drops(station_reset_drops)
@@ -351,6 +359,8 @@ module readout_router
 
   reg_file u_reg_file (
     .clk(regs_clk),
+    .filter_clk(filter_clk),
+    .station_clk(station_core_clk),
     .rst_n(core_side_rst_n),
     .access_pending(access_pending),
     .access_write(access_write),
@@ -361,12 +371,14 @@ module readout_router
     .run(run),
     .gate_override(gate_override),
     .history_clear(history_clear),
+    .filter_count_clear(filter_count_clear),
+    .stage_full_clear(stage_full_clear),
     .history_live(history_live),
     .station_in_reset(~station_core_rst_n),
     .lane_input_valid(lane_input_valid),
     .lane_word(lane_word),
     .map_busy(map_busy),
-    .map_strobe(map_strobe),
+    .map_strobe_next(map_strobe_next),
     .map_write(map_write),
     .map_read(map_read),
     .map_address(map_address),

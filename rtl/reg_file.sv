@@ -4,6 +4,8 @@ module reg_file
   import router_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              filter_clk,
+  input  logic [STATIONS-1:0]               station_clk,
   input  logic                              rst_n,
   input  logic                              access_pending,
   input  logic                              access_write,
@@ -14,12 +16,14 @@ module reg_file
   output logic                              run,
   output logic [OVR_BITS-1:0]               gate_override,
   output logic                              history_clear,
+  output logic                              filter_count_clear,
+  output logic [STATIONS-1:0]               stage_full_clear,
   input  logic                              history_live,
   input  logic [STATIONS-1:0]               station_in_reset,
   input  logic [LANES-1:0]                  lane_input_valid,
   input  logic [LANES-1:0][MAP_BITS-1:0]    lane_word,
   output logic                              map_busy,
-  output logic                              map_strobe,
+  output logic                              map_strobe_next,
   output logic                              map_write,
   output logic [LANES-1:0]                  map_read,
   output logic [MAP_ADDR_BITS-1:0]          map_address,
@@ -39,6 +43,7 @@ module reg_file
   logic                                  map_start;
   logic                                  map_finish;
   logic                                  map_wait;
+  logic                                  map_strobe;
   logic                                  map_capture;
   logic                                  map_load;
   logic                                  map_write_op;
@@ -52,6 +57,12 @@ module reg_file
   logic [STATIONS-1:0][COUNTER_BITS-1:0] station_reset_count;
   logic [STATIONS-1:0][COUNTER_BITS-1:0] stage_full_count;
   logic [STATIONS-1:0][3:0]              stage_full_step;
+  logic [LANES-1:0]                      lane_full_clear;
+  logic [LANES-1:0]                      owner_clear;
+  logic [LANES-1:0]                      duplicate_clear;
+  logic [LANES-1:0]                      no_station_clear;
+  logic [STATIONS-1:0]                   station_reset_clear;
+  logic                                  filter_group;
   logic [REG_ADDR_BITS-3:0]              group;
   logic [1:0]                            member;
 
@@ -103,6 +114,7 @@ module reg_file
   // Step through a map command
   // The strobe waits for the lanes' address stage to be idle. With RUN at 0 that takes one cycle.
   assign lanes_idle = !(|lane_input_valid);
+  assign map_strobe_next = map_wait && lanes_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,7 +125,7 @@ module reg_file
       map_write_op <= 1'b0;
     end else begin
       map_wait <= map_start || (map_wait && !lanes_idle);
-      map_strobe <= map_wait && lanes_idle;
+      map_strobe <= map_strobe_next;
       map_capture <= map_strobe && !map_write_op;
       map_load <= map_capture;
       if (map_start) begin
@@ -142,36 +154,67 @@ module reg_file
   // Count drops
   assign group = access_address[REG_ADDR_BITS-1:2];
   assign member = access_address[1:0];
+  assign filter_group = (group == REG_DROP_LANE_FULL[REG_ADDR_BITS-1:2])
+                     || (group == REG_DROP_OWNER[REG_ADDR_BITS-1:2])
+                     || (group == REG_DROP_DUPLICATE[REG_ADDR_BITS-1:2])
+                     || (group == REG_DROP_NO_STATION[REG_ADDR_BITS-1:2])
+                     || (group == REG_DROP_STATION_RESET[REG_ADDR_BITS-1:2]);
+
+  // Register the counter clears
+  // Each counter runs on the gated clock of the region it counts. Its clear arrives one cycle after the write, as a pulse that also opens that region's gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_full_clear <= '0;
+      owner_clear <= '0;
+      duplicate_clear <= '0;
+      no_station_clear <= '0;
+      station_reset_clear <= '0;
+      stage_full_clear <= '0;
+      filter_count_clear <= 1'b0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        lane_full_clear[i] <= write_fire && (group == REG_DROP_LANE_FULL[REG_ADDR_BITS-1:2]) && (member == 2'(i));
+        owner_clear[i] <= write_fire && (group == REG_DROP_OWNER[REG_ADDR_BITS-1:2]) && (member == 2'(i));
+        duplicate_clear[i] <= write_fire && (group == REG_DROP_DUPLICATE[REG_ADDR_BITS-1:2]) && (member == 2'(i));
+        no_station_clear[i] <= write_fire && (group == REG_DROP_NO_STATION[REG_ADDR_BITS-1:2]) && (member == 2'(i));
+      end
+      for (int i = 0; i < STATIONS; i++) begin
+        station_reset_clear[i] <= write_fire && (group == REG_DROP_STATION_RESET[REG_ADDR_BITS-1:2]) && (member == 2'(i));
+        stage_full_clear[i] <= write_fire && (group == REG_DROP_STAGE_FULL[REG_ADDR_BITS-1:2]) && (member == 2'(i));
+      end
+      filter_count_clear <= write_fire && filter_group;
+    end
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_count
     drop_counter u_lane_full (
-      .clk(clk),
+      .clk(filter_clk),
       .rst_n(rst_n),
-      .clear(write_fire && (group == REG_DROP_LANE_FULL[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .clear(lane_full_clear[l]),
       .step(drop_full[l]),
       .count(lane_full_count[l])
     );
 
     drop_counter u_owner (
-      .clk(clk),
+      .clk(filter_clk),
       .rst_n(rst_n),
-      .clear(write_fire && (group == REG_DROP_OWNER[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .clear(owner_clear[l]),
       .step(drop_owner[l]),
       .count(owner_count[l])
     );
 
     drop_counter u_duplicate (
-      .clk(clk),
+      .clk(filter_clk),
       .rst_n(rst_n),
-      .clear(write_fire && (group == REG_DROP_DUPLICATE[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .clear(duplicate_clear[l]),
       .step(drop_duplicate[l]),
       .count(duplicate_count[l])
     );
 
     drop_counter u_no_station (
-      .clk(clk),
+      .clk(filter_clk),
       .rst_n(rst_n),
-      .clear(write_fire && (group == REG_DROP_NO_STATION[REG_ADDR_BITS-1:2]) && (member == 2'(l))),
+      .clear(no_station_clear[l]),
       .step(drop_no_station[l]),
       .count(no_station_count[l])
     );
@@ -181,9 +224,9 @@ module reg_file
     drop_counter #(
       .STEP_BITS(3)
     ) u_station_reset (
-      .clk(clk),
+      .clk(filter_clk),
       .rst_n(rst_n),
-      .clear(write_fire && (group == REG_DROP_STATION_RESET[REG_ADDR_BITS-1:2]) && (member == 2'(s))),
+      .clear(station_reset_clear[s]),
       .step(station_reset_drops[s]),
       .count(station_reset_count[s])
     );
@@ -196,12 +239,14 @@ module reg_file
       end
     end
 
+    // Count on the station's own core clock
+    // The gate is open at the edge after a drop by its hold-over, so each pulse is counted once.
     drop_counter #(
       .STEP_BITS(4)
     ) u_stage_full (
-      .clk(clk),
+      .clk(station_clk[s]),
       .rst_n(rst_n),
-      .clear(write_fire && (group == REG_DROP_STAGE_FULL[REG_ADDR_BITS-1:2]) && (member == 2'(s))),
+      .clear(stage_full_clear[s]),
       .step(stage_full_step[s]),
       .count(stage_full_count[s])
     );
