@@ -39,10 +39,6 @@
   "bench": {
     "top": "readout_router_tb",
     "files": [
-      "rtl/router_pkg.sv",
-      "rtl/clock_gate.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
       "rtl/drop_counter.sv",
       "rtl/map_ram.sv",
       "rtl/lookup_lane.sv",

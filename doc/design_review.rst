@@ -71,11 +71,11 @@ Before design work the specification was checked against the requirements by wor
      - A hold-over register that sampled the final enable, which contains the hold-over, kept its gate open for good after the first burst.
      - minor
      - The hold-over samples the OR of the work sources, not the enable.
-     - The ``idle`` run, with an assertion that each enable falls within two cycles of its last source, and the idle power measured after a burst.
+     - The idle power measured after a burst. The testbench sees only the pins, so no run checks the enables directly; a unit test of the clock control is still missing.
    * - D13
      - A partition sized for 52% at its first placement ends near 61% once the clock tree, repair and hold buffers are in.
      - minor
-     - Utilization is defined on the final database, 52% within 2 points. The first placement is sized near 44%, and the outline is frozen after the first routed partition.
+     - Utilization is defined on the final database, 52% within 2 points. The first placement is sized from the growth measured on the first routed partition (47%, not the 44% that the planned 15 to 20% gave), and the outline is frozen after that partition.
      - The utilization script on the placed and on the final database.
    * - D14
      - The drain figure counted cycles with ``ready`` low, with every queued chamber in ``xoff``, or in the synchronizer delay after an idle gap, so a correct design read far below 99%.

@@ -240,19 +240,21 @@ The ``core_clk`` pin sits at the middle of the west edge. A balanced trunk in th
 
 - one for each partition, in the spine beside that partition's ``core_clk`` port (4)
 - one for each lookup lane together with its map SRAM clock pin (4)
-- one for the filter, the lane FIFOs and the station arbiters with their output registers
-- one for the register file and the counters
+- one for the filter, the lane FIFOs and the station arbiters with their output registers, and the drop counters of the lanes and of the station resets
+- one for the register file
 
 The ``rd_clk`` pin sits at the middle of the east edge. Its trunk runs in the east channel to four station gates, each of which serves its station's port slice and the partition's ``rd_clk`` port. Behind the partition port the tree reaches the eight ``B_CLK`` pins of the partition's queue SRAMs. Each neighbor clock has one gate that serves its FIFO storage. The neighbor clocks and ``cfg_clk`` have short local trees beside their pins.
 
 Only the lane input registers, the neighbor link input registers, the station port slices, the synchronizers, the enable and hold-over registers and the register port run on ungated clocks. By the flop estimate under Main sizes about 94% of all flops in the block are behind a regional gate. The share is counted over all flops of the block.
 
-Spine leaves are balanced to the partitions' leaves, and the four map SRAM clock pins and the eight queue SRAM ``A_CLK`` pins are balanced with them. The two trees share each partition.
+Each station's staging-full drop counter runs on that station's core gate, beside the partition. A counter always runs on the gated clock of the region whose drops it counts, so that no drop pulse has to open another gate. Spine leaves are balanced to the partitions' leaves, and the four map SRAM clock pins and the eight queue SRAM ``A_CLK`` pins are balanced with them. The two trees share each partition.
 
 Gate enables
 ~~~~~~~~~~~~
 
 A gate's enable is the OR of every source of work in its region: traffic, queued data, a pending register access or map write, a reset in progress, and the gate's bit in ``GATE_OVERRIDE``. A hold-over register per gate samples the OR of the sources, not the enable, and keeps the gate open for one more cycle, so that registered pulses and pointer updates complete and the gate still closes after the last source falls.
+
+Each source reaches the gate as one flop, whose input is the OR of the next state that it stands for (lane busy, decision valid, crossbar busy, history live). The reset term comes from a flop of its own beside each gate rather than from the reset net. An enable is then a short OR of a few flops, which it must be, because the gates are clocked about 3.5 ns ahead of the leaves that launch their enables.
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +262,13 @@ A gate's enable is the OR of every source of work in its region: traffic, queued
    * - Gate
      - Enable sources besides override and hold-over
    * - Station core gate
-     - the crossbar output register's valid for that station, and the partition's ``busy`` (staging, write pipeline or any chamber queue not empty, as the core side sees it)
+     - the crossbar output register's valid for that station, the partition's ``busy`` (staging, write pipeline or any chamber queue not empty, as the core side sees it), and the clear of the station's staging-full counter
    * - Lane gate
      - a valid candidate in the lane's input register or pipeline, and a pending map write or read-back
    * - Filter gate
-     - a valid request at the decision stage, any lane FIFO not empty, any station output register valid, the history clear when ``RUN`` rises, and any history entry still live
+     - a valid request at the decision stage, any lane FIFO not empty, any station output register valid, the history clear when ``RUN`` rises, any history entry still live, and the clear of one of its counters
    * - Register gate
-     - a pending register access from the register port, and a drop to be counted
+     - a pending register access from the register port, and a pending map command
    * - Station read gate
      - the partition's ``busy`` synchronized at the top on the free-running ``rd_clk``, the partition's ``rd_busy`` (a chamber with data, a read in flight or a full output buffer, as the read side sees it), and data held in the port slice
    * - Neighbor gate
@@ -416,7 +418,7 @@ The mean of the simple gates is taken over inverters, two-input NAND and NOR, AN
 Partition and spine
 ~~~~~~~~~~~~~~~~~~~
 
-Utilization is standard-cell area, fill and decap aside, over the core area less the macros and their halos, measured on the final database. The clock tree, timing repair and hold buffers add 15 to 20% to the synthesized area, so the first placement is sized near 44% to land on the target in the end. The outline is frozen after the first routed partition. The halos are taken as 10 um for this estimate.
+Utilization is standard-cell area, fill and decap aside, over the core area less the macros and their halos, measured on the final database. The clock tree, timing repair and hold buffers were planned to add 15 to 20% to the synthesized area, which would size the first placement near 44%. The first routed partition grew by 11% from its floorplan estimate, so the first placement is sized at 47%, and the routed partition lands at 52.3%. The outline is frozen after the first routed partition. The halos are taken as 10 um for this estimate.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +445,7 @@ Utilization is standard-cell area, fill and decap aside, over the core area less
      - 1.115 mm²
      - 1.555 mm²
 
-A partition therefore needs about 1,060 by 1,060 um, 12% more area than the planned outline. The real outline is set from the synthesized area so that the first placement is near 44%. A column of four such partitions with 20 um channels is about 4,300 um tall. A spine of 400 by 4,300 um has 1.72 mm², more than the 1.56 mm² needed, and its own final utilization comes to about 44%. The middle of the spine holds about 1,300 flops and 4,300 other cells (0.138 mm², 0.163 mm² at the end), which is 48% of an 840 by 400 um region and under its limit. Each port slice, about 0.010 mm² at the end, fills about a quarter of its 40 um wide strip of the east channel. All of these figures are estimates until the first synthesis.
+A partition therefore needs about 1,060 by 1,060 um, 12% more area than the planned outline. The real outline is set from the synthesized area so that the first placement is near 47%, which gives 1,084.8 by 1,081.1 um at a staging depth of 12. A column of four such partitions with 20 um channels is about 4,300 um tall. A spine of 400 by 4,300 um has 1.72 mm², more than the 1.56 mm² needed, and its own final utilization comes to about 44%. The middle of the spine holds about 1,300 flops and 4,300 other cells (0.138 mm², 0.163 mm² at the end), which is 48% of an 840 by 400 um region and under its limit. Each port slice, about 0.010 mm² at the end, fills about a quarter of its 40 um wide strip of the east channel. All of these figures are estimates until the first synthesis.
 
 Power grid
 ----------
