@@ -25,14 +25,12 @@ ci-function:
 check-placed-station_queue: $(STATION)/6_scan_stitch.odb
 	@for mode in func shift; do \
 		echo "check placed: station_queue, mode $$mode"; \
-		CHECK_STAGE=6_scan_stitch CHECK_MODE=$$mode \
-		$(call placed_check_command,$(STATION),$(STATION_SETTINGS),$(STATION_SDC)) || exit 1; \
+		$(call placed_check_command,$(STATION),$(STATION_SETTINGS),$(STATION_SDC),6_scan_stitch,$$mode) || exit 1; \
 	done
 
 # Show that the rules fail on a constraint that matches nothing
 check-placed-cases: $(STATION)/6_scan_stitch.odb
-	@if CHECK_STAGE=6_scan_stitch CHECK_MODE=func \
-		$(call placed_check_command,$(STATION),$(STATION_SETTINGS),tests/cases/placed_unmatched_port.sdc) \
+	@if $(call placed_check_command,$(STATION),$(STATION_SETTINGS),tests/cases/placed_unmatched_port.sdc,6_scan_stitch,func) \
 		> $(CI)/placed_unmatched_port.txt 2>&1; then \
 		echo "check-placed-cases: a constraint on a missing port passed"; exit 1; \
 	elif grep -q "FAIL mode func: .*no_such_port" $(CI)/placed_unmatched_port.txt; then \
@@ -42,8 +40,9 @@ check-placed-cases: $(STATION)/6_scan_stitch.odb
 		tail -5 $(CI)/placed_unmatched_port.txt; exit 1; \
 	fi
 
-placed_check_command = mkdir -p $(CI) && BUILD_DIR='$(1)' FLOW_SETTINGS='$(2)' SDC_FILE='$(3)' THREADS='$(THREADS)' \
-	$(PNR) scripts/check_placed.tcl
+# Arguments: build folder, settings, constraints, stage, mode.
+placed_check_command = mkdir -p $(CI) && BUILD_DIR='$(1)' FLOW_SETTINGS='$(2)' SDC_FILE='$(3)' CHECK_STAGE='$(4)' \
+	CHECK_MODE="$(5)" THREADS='$(THREADS)' $(PNR) scripts/check_placed.tcl
 
 # Run the early sign-off of each level
 ci-early: $(STATION)/7_detail_place.def $(TOP)/synth.v

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV in the functional mode, hold at the fast corner, both in ns. Placed figures use ideal clocks and estimated wires. Areas are standard-cell area in um2. The commit is the one whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 0538ebd + work tree
+     - partition
+     - placed, ``STAGE_DEPTH`` 8
+     - +0.422
+     - 0
+     - not run
+     - not run
+     - not run
+     - 279,213
+   * - r02
+     - 858a626
+     - partition
+     - placed, ``STAGE_DEPTH`` 12
+     - +0.276
+     - 0
+     - not run
+     - not run
+     - not run
+     - 382,457
+   * - r03
+     - 7bdfb5a
+     - top
+     - placed
+     - +0.418 (gate enables -1.334)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 510,995
+   * - r04
+     - a2930ed
+     - top
+     - placed
+     - +0.479 (gate enables +1.222)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 515,324
+   * - r05
+     - 8859901
+     - partition
+     - routed, first placement at 44%
+     - not recorded
+     - 
+     - 
+     - 0
+     - 0
+     - 48.9% utilization
+   * - r06
+     - 8859901
+     - partition
+     - GDS, full sign-off
+     - +0.333
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 406,110
+
+Records
+-------
+
+A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06) and *first mutation run of the top* (r07).
