@@ -13,16 +13,18 @@ module readout_router_tb;
   localparam int ORBIT_CYCLES = 3564 * 3;
 
   // Connect the pins
-  logic        core_clk;
-  logic        rd_clk;
-  logic        nbrw_clk;
-  logic        nbre_clk;
-  logic        cfg_clk;
-  logic        core_rst_n;
-  logic        rd_rst_n;
-  logic        nbrw_rst_n;
-  logic        nbre_rst_n;
-  logic        cfg_rst_n;
+  // Start every clock and reset low at declaration, so that no edge falls at time 0
+  // whatever values the simulator fills in first.
+  logic        core_clk = 1'b0;
+  logic        rd_clk = 1'b0;
+  logic        nbrw_clk = 1'b0;
+  logic        nbre_clk = 1'b0;
+  logic        cfg_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        rd_rst_n = 1'b0;
+  logic        nbrw_rst_n = 1'b0;
+  logic        nbre_rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b0;
   logic [39:0] tf_cand [2];
   logic        tf_valid [2];
   logic [39:0] nbr_cand [2];
@@ -93,7 +95,7 @@ module readout_router_tb;
   string       test_name;
   real         period_ns;
   int          errors;
-  bit          checks_armed;
+  bit          checks_armed = 1'b0;
   bit          finished;
   longint      watchdog_ps;
   router_model model;
@@ -126,7 +128,7 @@ module readout_router_tb;
   bit          nbr_optional [2];
   int          next_id;
   int          next_bc;
-  int unsigned random_state;
+  int unsigned random_state = 32'h1F2E_3D4C;
 
   // Shape background traffic
   bit          traffic_on;
@@ -169,6 +171,8 @@ module readout_router_tb;
   longint      last_seen_ps [STATIONS];
   bit          measure_latency;
   int          latency_of [int];
+  bit          order_on;
+  int          order_log [STATIONS][$];
 
   // Convert times
   // Copy $realtime to a real first, because Verilator drops its fraction inside a cast.
@@ -756,8 +760,10 @@ module readout_router_tb;
     accepting = own === 1'b1 && nbr_pins_nbr[w][0] === 1'b1 && nbr_pins_nbr[w][1] === 1'b1 && core_pins_nbr[w][1] === 1'b1;
     nbr_pins_nbr[w] = {nbr_pins_nbr[w][2:0], own};
     core_pins_nbr[w] = {core_pins_nbr[w][2:0], core_rst_n};
+    // The entry is written at the next neighbor edge, and its pointer passes three core flops
+    // before the core edge that reads it.
     if (accepting && nbr_valid[w] === 1'b1) begin
-      due = core_edges_by(now_ps() + 2 * nbr_half[w]) + 3;
+      due = core_edges_by(now_ps() + 2 * nbr_half[w]) + 4;
       model.sample_neighbor(2 + w, nbr_cand[w], nbr_id[w], nbr_optional[w], due);
     end
   endfunction
@@ -869,6 +875,7 @@ module readout_router_tb;
              $sformatf("%0d", xoff_after[s][c]));
     end
     if (measure_latency) measure(s, copy);
+    if (order_on) order_log[s].push_back(c);
   endfunction
 
   // Recover the queue write edge
@@ -911,6 +918,10 @@ module readout_router_tb;
     if (checks_armed && now != cfg_edge_ps && !(now == cfg_fall_ps && cfg_ack === 1'b0 && cfg_rdata === 32'h0))
       fail("cfg_ack/cfg_rdata", "a change on a cfg_clk edge", $sformatf("a change at %0d ps", now));
   end
+
+  // Acknowledge only a request
+  ack_needs_request : assert property (@(posedge cfg_clk) disable iff (!checks_armed) $rose(cfg_ack) |-> $past(cfg_req))
+    else fail("cfg_ack", "a rise only at an edge where cfg_req is 1", "a rise with cfg_req at 0");
 
   always @(posedge cfg_clk) begin
     cfg_edge_ps = now_ps();
@@ -1051,6 +1062,17 @@ module readout_router_tb;
     return result;
   endfunction
 
+  // List the decision edges of pushed candidates
+  function automatic string decide_edges(logic [39:0] cands [$]);
+    string text;
+    text = "";
+    foreach (cands[k])
+      foreach (model.by_id[id])
+        if (model.by_id[id].cand == cands[k] && model.by_id[id].outcome == OUTCOME_PUSH)
+          text = {text, $sformatf(" %0d/%0d", model.by_id[id].decide_edge, model.by_id[id].lane)};
+    return text;
+  endfunction
+
   function automatic void expect_outcome(string what, int lane, logic [39:0] cand, outcome_e expected);
     outcome_e seen;
     seen = outcome_of(lane, cand);
@@ -1070,6 +1092,62 @@ module readout_router_tb;
     if (data[31:6] !== '0) fail($sformatf("STATUS[31:6] (%s)", where), "0", $sformatf("0x%h", data[31:6]));
     if (check_history && live_before == live_after && data[4] !== live_before)
       fail($sformatf("STATUS[4] (%s)", where), $sformatf("%b", live_before), $sformatf("%b", data[4]));
+  endtask
+
+  // Check the chamber order after a reset
+  // Every chamber of every station is loaded under xoff and released at one edge, so each
+  // station must read chambers 0 to 7 in turn, twice, starting from chamber 0.
+  task automatic check_chamber_order(string where);
+    int scramble [CHAMBERS] = '{5, 2, 7, 0, 3, 6, 1, 4};
+    string seen;
+    @(negedge rd_clk);
+    for (int s = 0; s < STATIONS; s++) st_xoff[s] = 8'hFF;
+    wait_core(20);
+    for (int k = 0; k < 2 * CHAMBERS; k++) plan_track(0, plain_cand(MAP_SINGLE + scramble[k % CHAMBERS], 4'hF));
+    wait_plans();
+    while (!model.lanes_idle()) @(posedge core_clk);
+    wait_core(40);
+
+    for (int s = 0; s < STATIONS; s++) order_log[s].delete();
+    order_on = 1'b1;
+    @(negedge rd_clk);
+    for (int s = 0; s < STATIONS; s++) st_xoff[s] = 8'h00;
+    wait_drained(where);
+    order_on = 1'b0;
+
+    for (int s = 0; s < STATIONS; s++) begin
+      seen = "";
+      for (int i = 0; i < order_log[s].size(); i++) seen = {seen, $sformatf("%0d", order_log[s][i])};
+      if (seen != "0123456701234567")
+        fail($sformatf("st%0d_req chamber order (%s)", s, where), "chambers 0123456701234567", seen);
+    end
+    note($sformatf("chamber order checked (%s)", where));
+  endtask
+
+  // Check that the stimulus gave every counter an exact value of its own
+  function automatic void expect_distinct_counts(string where);
+    for (int cause = 0; cause < CAUSES; cause++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (model.count_low[cause][i] != model.count_high[cause][i] || model.count_low[cause][i] == 0 ||
+            (cause == CAUSE_DUPLICATE && (model.duplicate_flex_out[i] != 0 || model.duplicate_flex_in[i] != 0)))
+          fail($sformatf("model check: counter %0d of cause %0d (%s)", i, cause, where), "an exact count above 0",
+               $sformatf("%0d to %0d", model.count_low[cause][i], model.count_high[cause][i]));
+        for (int j = 0; j < i; j++)
+          if (model.count_low[cause][j] == model.count_low[cause][i])
+            fail($sformatf("model check: counters %0d and %0d of cause %0d (%s)", j, i, cause, where), "different counts",
+                 $sformatf("%0d twice", model.count_low[cause][i]));
+      end
+    end
+  endfunction
+
+  // Clear every counter with its own write
+  task automatic clear_each_counter();
+    for (int cause = 0; cause < CAUSES; cause++) begin
+      for (int i = 0; i < 4; i++) begin
+        reg_write(8'(REG_DROP_LANE_FULL + 4 * cause + i), 32'h0);
+        model.clear_counter(cause_e'(cause), i);
+      end
+    end
   endtask
 
   // Run the sustained load
@@ -1297,6 +1375,21 @@ module readout_router_tb;
       check_status(4'h0, 1'b0, "after core reset");
       check_counters($sformatf("core reset %0d", i));
     end
+
+    // Leave chamber 2 as the last read of every station, then reset the core
+    note("chamber order after a core reset");
+    plan_track(0, plain_cand(MAP_SINGLE + 2, 4'hF));
+    wait_drained("last read before the core reset");
+    fall = clear_time(now_ps() + 1);
+    wait_until_ps(fall);
+    set_pin("core_rst_n", 1'b0);
+    rise = clear_time(fall + 250_000);
+    wait_until_ps(rise);
+    set_pin("core_rst_n", 1'b1);
+    wait_core(20);
+    set_run(1'b1);
+    check_chamber_order("after core reset");
+    check_counters("chamber order");
   endtask
 
   // Reset the read side alone
@@ -1343,6 +1436,20 @@ module readout_router_tb;
       wait_drained($sformatf("read reset %0d", i));
       check_counters($sformatf("read reset %0d", i));
     end
+
+    // Leave chamber 2 as the last read of every station, then reset the read side
+    note("chamber order after a read reset");
+    plan_track(0, plain_cand(MAP_SINGLE + 2, 4'hF));
+    wait_drained("last read before the read reset");
+    fall = clear_time(now_ps() + 1);
+    wait_until_ps(fall);
+    set_pin("rd_rst_n", 1'b0);
+    rise = clear_time(fall + 250_000);
+    wait_until_ps(rise);
+    set_pin("rd_rst_n", 1'b1);
+    wait_core(20);
+    check_chamber_order("after read reset");
+    check_counters("chamber order");
   endtask
 
   // Reset each neighbor alone
@@ -1441,6 +1548,41 @@ module readout_router_tb;
       reg_expect(REG_ID, ID_VALUE, "ID");
     end
 
+    // Drop the request inside the reset
+    // Nothing may be acknowledged after the release, because cfg_req is low by then. The
+    // assertion ack_needs_request watches every edge, and the cut write may or may not land.
+    reg_write(REG_MAP_WDATA_LO, 32'h0000_1111);
+    for (int i = 0; i < 4; i++) begin
+      note($sformatf("register port reset with the request dropped inside it, %0d", i));
+      @(negedge cfg_clk);
+      cfg_we = 1'b1;
+      cfg_addr = REG_MAP_WDATA_LO;
+      cfg_wdata = 32'h5A5A_0000 | 32'(i);
+      cfg_req = 1'b1;
+      repeat (1 + i) @(posedge cfg_clk);
+      fall = clear_time(now_ps() + 3_001);
+      wait_until_ps(fall);
+      set_pin("cfg_rst_n", 1'b0);
+      wait_until_ps(clear_time(fall + 60_000 + 40_000 * (i % 2)));
+      cfg_req = 1'b0;
+      cfg_we = 1'b0;
+      cfg_addr = REG_ID;
+      rise = clear_time(fall + 250_000 + phase_step(i));
+      wait_until_ps(rise);
+      set_pin("cfg_rst_n", 1'b1);
+      edges = 0;
+      repeat (24) begin
+        @(posedge cfg_clk);
+        edges++;
+        if (cfg_ack !== 1'b0) fail("cfg_ack after a reset with cfg_req low", "0", $sformatf("1 at edge %0d", edges));
+      end
+      reg_read(REG_MAP_WDATA_LO, data);
+      if (data !== 32'h0000_1111 && data !== (32'h5A5A_0000 | 32'(i)))
+        fail("MAP_WDATA_LO after a cut write", $sformatf("0x00001111 or 0x%08h", 32'h5A5A_0000 | 32'(i)), $sformatf("0x%08h", data));
+      reg_write(REG_MAP_WDATA_LO, 32'h0000_1111);
+      reg_expect(REG_ID, ID_VALUE, "ID");
+    end
+
     traffic(1'b0);
     wait_drained("register port reset");
     check_counters("register port reset");
@@ -1453,7 +1595,10 @@ module readout_router_tb;
     longint sample;
     longint expected_ps;
     int drops_before;
-    list = '{MAP_S0_C0, MAP_S0_C3, MAP_ALL, MAP_S0_ALL};
+    int length;
+    longint fall;
+    longint rise;
+    list = '{MAP_S0_C0, MAP_S0_C3, MAP_ALL, MAP_S0_ALL, MAP_OWNER_WEST, MAP_NO_STATION};
     load_map(list);
     set_run(1'b1);
 
@@ -1468,6 +1613,32 @@ module readout_router_tb;
     if (model.count_low[CAUSE_LANE_FULL][0] == 0 || model.count_low[CAUSE_LANE_FULL][1] == 0)
       fail("model check: lane FIFO full", "drops on lanes 0 and 1", "none");
     check_counters("lane FIFO full");
+
+    // Congest each lane in turn at station 0
+    // A track-finder lane meets the other one at half rate, and a neighbor lane meets both at full
+    // rate. The lengths differ so that every lane ends with its own count.
+    note("lane FIFO full on each lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      length = 20 + 6 * lane;
+      if (lane < 2) begin
+        for (int k = 0; k < length; k++) begin
+          plan_track(lane, plain_cand(k % 2 ? MAP_S0_C0 : MAP_S0_C3, 4'h1));
+          if (k % 2 == 0) plan_track(1 - lane, plain_cand(MAP_S0_C3, 4'h1));
+          else plan_track_gap(1 - lane, 1);
+        end
+      end else begin
+        for (int k = 0; k < length; k++) plan_neighbor(lane - 2, plain_cand(k % 2 ? MAP_S0_C3 : MAP_S0_C0, 4'h1));
+        for (int k = 0; k < 3 * length / 2 + 4; k++) begin
+          plan_track(0, plain_cand(MAP_S0_C0, 4'h1));
+          plan_track(1, plain_cand(MAP_S0_C3, 4'h1));
+        end
+      end
+      wait_drained($sformatf("lane %0d FIFO full", lane));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (model.count_low[CAUSE_LANE_FULL][lane] == 0)
+        fail("model check: lane FIFO full", $sformatf("drops on lane %0d", lane), "none");
+    check_counters("lane FIFO full on each lane");
 
     note("queue and staging FIFO full");
     set_xoff(0, 8'hFF);
@@ -1490,6 +1661,77 @@ module readout_router_tb;
     wait_plans();
     wait_core(40);
     check_counters("every chamber full");
+
+    // Fill every chamber of every station to 128 queued and STAGE_DEPTH staged copies, twice
+    // Station s then drops s + 1 more copies per chamber. The drain between the fills moves
+    // every read pointer past the first lap.
+    note("every chamber of every station full");
+    set_xoff(0, 8'h00);
+    wait_drained("station 0 before the fills", 60000);
+    for (int s = 0; s < STATIONS; s++) begin
+      reg_write(8'(REG_DROP_LANE_FULL + 4 * CAUSE_STAGE_FULL + s), 32'h0);
+      model.clear_counter(CAUSE_STAGE_FULL, s);
+    end
+    for (int fill = 0; fill < 2; fill++) begin
+      @(negedge rd_clk);
+      for (int s = 0; s < STATIONS; s++) st_xoff[s] = 8'hFF;
+      wait_core(20);
+      for (int k = 0; k < QUEUE_ENTRIES + STAGE_DEPTH; k++) begin
+        plan_track(0, plain_cand(MAP_ALL, 4'hF));
+        plan_track_gap(0, 3);
+      end
+      for (int s = 0; s < STATIONS; s++) begin
+        plan_track(0, plain_cand(MAP_ALL, 4'(4'hF << s)));
+        plan_track_gap(0, 3);
+      end
+      wait_plans();
+      wait_core(40);
+      for (int s = 0; s < STATIONS; s++)
+        if (model.count_low[CAUSE_STAGE_FULL][s] != CHAMBERS * (s + 1) * (fill + 1))
+          fail($sformatf("model check: station %0d full, fill %0d", s, fill), $sformatf("%0d drops", CHAMBERS * (s + 1) * (fill + 1)),
+               $sformatf("%0d", model.count_low[CAUSE_STAGE_FULL][s]));
+      check_counters($sformatf("every chamber full, fill %0d", fill));
+      if (fill == 0) begin
+        @(negedge rd_clk);
+        for (int s = 0; s < STATIONS; s++) st_xoff[s] = 8'h00;
+        wait_drained("every chamber drained", 60000);
+      end
+    end
+
+    // Drop on every lane for the other causes, each lane its own number of times
+    note("owner, empty-mask and duplicate drops on each lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < lane + 1; k++) send_at(lane, plain_cand(MAP_OWNER_WEST, 4'hF), 1);
+      for (int k = 0; k < LANES - lane; k++) send_at(lane, plain_cand(MAP_NO_STATION, 4'hF), 1);
+      wait_core(30);
+      cand = plain_cand(MAP_S0_C0, 4'h1);
+      for (int k = 0; k < lane + 2; k++) send_at(lane, cand, 1);
+      wait_core(30);
+    end
+    wait_plans();
+    wait_core(40);
+
+    // Offer s + 1 requests to station s while the read side is in reset
+    note("requests offered to stations in reset");
+    fall = clear_time(now_ps() + 1);
+    wait_until_ps(fall);
+    set_pin("rd_rst_n", 1'b0);
+    wait_core(10);
+    for (int s = 0; s < STATIONS; s++) plan_track(0, plain_cand(MAP_ALL, 4'(4'hF << s)));
+    wait_plans();
+    rise = clear_time(fall + 250_000);
+    wait_until_ps(rise);
+    set_pin("rd_rst_n", 1'b1);
+    wait_core(20);
+    expect_distinct_counts("every counter address");
+    check_counters("every counter address");
+
+    // Clear each counter with the filter gate closed
+    note("counters cleared one by one while idle");
+    wait_core(HISTORY_LIFETIME + 40);
+    check_status(4'h0, 1'b1, "before the clears");
+    clear_each_counter();
+    check_counters("cleared while idle");
 
     note("counter saturation, eight copies dropped per cycle");
     for (int s = 1; s < STATIONS; s++) set_xoff(s, 8'hFF);
@@ -1544,6 +1786,7 @@ module readout_router_tb;
     int pairs [4][2] = '{'{0, 3}, '{1, 0}, '{2, 7}, '{3, 4}};
     void'(indices_from(MAP_MIXED, 10, list));
     list.push_back(MAP_ALL);
+    list.push_back(MAP_PAIR);
     load_map(list);
     set_run(1'b1);
 
@@ -1597,6 +1840,22 @@ module readout_router_tb;
     set_ready(1'b1);
     wait_drained("ready low");
 
+    // Hold two copies per station in the port slices long after the partitions went idle
+    note("ready low with the partitions idle");
+    @(negedge rd_clk);
+    set_ready(1'b0);
+    plan_track(0, plain_cand(MAP_PAIR, 4'hF));
+    wait_plans();
+    count_before = transfers[0] + transfers[1] + transfers[2] + transfers[3];
+    repeat (400) @(posedge rd_clk);
+    for (int s = 0; s < STATIONS; s++)
+      if (st_valid[s] !== 1'b1) fail($sformatf("st%0d_valid with two copies held", s), "1", $sformatf("%b", st_valid[s]));
+    if (transfers[0] + transfers[1] + transfers[2] + transfers[3] != count_before)
+      fail("stN_ready low", "no transfer", "a transfer");
+    @(negedge rd_clk);
+    set_ready(1'b1);
+    wait_drained("ready low with the partitions idle");
+
     note("random ready and xoff");
     use_indices('{MAP_MIXED, MAP_MIXED + 1, MAP_MIXED + 2, MAP_MIXED + 4, MAP_MIXED + 6, MAP_MIXED + 8, MAP_MIXED + 9});
     traffic(1'b1, 8, 8);
@@ -1618,6 +1877,8 @@ module readout_router_tb;
   // Exercise the filter
   task automatic run_filter();
     int list [$];
+    logic [39:0] keys [$];
+    logic [39:0] oldest;
     logic [39:0] cand;
     logic [39:0] fill;
     logic [39:0] other;
@@ -1720,6 +1981,36 @@ module readout_router_tb;
     wait_drained("after 300 idle cycles");
     expect_outcome("key after 300 idle cycles", 0, cand, OUTCOME_PUSH);
     check_counters("history");
+
+    // Push sixteen keys, several at each edge over all four lanes, each lane to its own station
+    note("sixteen keys pushed several to an edge, then sent again");
+    oldest = plain_cand(MAP_SINGLE, 4'h1);
+    plan_track(0, oldest);
+    wait_plans();
+    keys.delete();
+    for (int k = 0; k < HISTORY_DEPTH; k++) keys.push_back(plain_cand(MAP_SINGLE + k % LANES, 4'(1 << (k % LANES))));
+    for (int w = 0; w < 2; w++)
+      for (int k = 0; k < HISTORY_DEPTH / LANES; k++) plan_neighbor(w, keys[LANES * k + 2 + w]);
+    for (int lane = 0; lane < 2; lane++) begin
+      plan_track_gap(lane, 4);
+      for (int k = 0; k < HISTORY_DEPTH / LANES; k++) plan_track(lane, keys[LANES * k + lane]);
+    end
+    wait_plans();
+    wait_core(30);
+    foreach (keys[k]) expect_outcome($sformatf("key %0d of sixteen", k), k % LANES, keys[k], OUTCOME_PUSH);
+    note($sformatf("sixteen keys decided at edges %s", decide_edges(keys)));
+
+    // Send every key again on the track-finder lanes, then the oldest
+    foreach (keys[k]) plan_track(k % 2, keys[k]);
+    wait_plans();
+    wait_core(8);
+    foreach (keys[k]) expect_outcome($sformatf("key %0d of sixteen sent again", k), k % 2, keys[k], OUTCOME_DUPLICATE);
+    plan_track(1, oldest);
+    wait_plans();
+    wait_core(8);
+    expect_outcome("seventeenth-oldest key sent again", 1, oldest, OUTCOME_PUSH);
+    wait_drained("sixteen keys");
+    check_counters("sixteen keys");
 
     note("congested lane 0 and a copy on the west lane");
     plan_track(1, plain_cand(MAP_ALL, 4'hF));
@@ -1910,12 +2201,7 @@ module readout_router_tb;
     check_counters("lookups");
 
     note("counters clear on write");
-    for (int cause = 0; cause < CAUSES; cause++) begin
-      for (int i = 0; i < 4; i++) begin
-        reg_write(8'(REG_DROP_LANE_FULL + 4 * cause + i), 32'h0);
-        model.clear_counter(cause_e'(cause), i);
-      end
-    end
+    clear_each_counter();
     check_counters("cleared");
     check_status(4'h0, 1'b0, "end");
   endtask
@@ -1990,6 +2276,7 @@ module readout_router_tb;
     workload_cap = 48;
     window_on = 1'b0;
     measure_latency = 1'b0;
+    order_on = 1'b0;
     core_low_rd_edges = 0;
     core_low_cfg_edges = 0;
     rd_fall_ps = -1;

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb/verilator
+build=${TB_BUILD:-$root/build/tb/verilator}
 sram=${PDK_ROOT:?PDK_ROOT must point at the PDKs}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period_ns=8.3167
 runs=("$@")
