@@ -96,11 +96,12 @@ foreach inst [$block getInsts] {
     dict lappend flops $clock $inst
 }
 
-# Tell the synchronizer first stages
+# Tell the synchronizer stages
 #
 # A flop whose data comes straight from a flop of the other clock, or from a port on the other
-# edge, is a synchronizer's first stage. No chain may end on one, since the crossing check would
-# then see the scan output as a second reader of a metastable flop.
+# edge, is a synchronizer's first stage, and a flop whose data comes straight from a first stage
+# is its second. No chain may end on either, since the crossing check would then see the scan
+# output as a second reader of a stage that must feed only the next one.
 set port_clock [dict create]
 foreach {side clock} [list $west_pins core_clk $east_pins rd_clk] {
     foreach port [get_ports $side] {
@@ -118,6 +119,13 @@ proc first_stage {inst clock} {
     }
     lassign [net_source [[$source findITerm CLK] getNet]] kind source_clock
     return [expr {$source_clock ne $clock}]
+}
+proc synchronizer_stage {inst clock} {
+    if {[first_stage $inst $clock]} {
+        return 1
+    }
+    lassign [net_source [[$inst findITerm D] getNet]] kind source
+    return [expr {$kind eq "cell" && [scan_flop $source] && [first_stage $source $clock]}]
 }
 
 # Order each chain in bands, snaking from south to north
@@ -164,13 +172,13 @@ set report [open $build/reports/scan_chains.txt w]
 foreach {chain clock} $scan_chains {
     set order [snake_order [dict get $flops $clock]]
 
-    # End on a flop that is no first stage
+    # End on a flop that is no synchronizer stage but the last
     set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [first_stage [lindex $order $last] $clock]} {
+    while {$last >= 0 && [synchronizer_stage [lindex $order $last] $clock]} {
         incr last -1
     }
     if {$last < 0} {
-        error "scan stitch: chain $chain has only synchronizer first stages"
+        error "scan stitch: chain $chain has only synchronizer stages"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
