@@ -76,8 +76,18 @@ Each row is a run of the flow or of the sign-off command that decided something.
      - 0
      - 0
      - 406,110
+   * - r08
+     - 3db9c55
+     - partition
+     - GDS, full sign-off, PASS
+     - +0.324
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 403,337
 
 Records
 -------
 
-A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06) and *first mutation run of the top* (r07).
+A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07) and *partition signed off* (r08). runs/signoff.csv holds the figures that the sign-off command recorded.

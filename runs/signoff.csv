@@ -1,0 +1,20 @@
+name,figure,value
+station_queue,bench_drain_pct,100
+station_queue,bench_idle_end_ns,40253
+station_queue,bench_idle_start_ns,35995
+station_queue,bench_latency_cycles,9
+station_queue,bench_load_end_ns,52978
+station_queue,bench_load_start_ns,15550
+station_queue,cell_area_um2,403337
+station_queue,core_area_um2,1.12377e+06
+station_queue,die_area_um2,1.17276e+06
+station_queue,excepted_endpoints,512
+station_queue,exceptions,5
+station_queue,hold_slack_ns,0.076892
+station_queue,max_delays_ns,8.3
+station_queue,period_ns,8.3167
+station_queue,power_mw,19.9939
+station_queue,setup_slack_ns,0.324067
+station_queue,synth_cells,12981
+station_queue,timed_endpoints,18058
+station_queue,wire_length_um,1.11346e+06
