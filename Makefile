@@ -196,6 +196,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 
 # Own measurements and tests
 include scripts/scripts.mk
+include scripts/flat.mk
 
 # Continuous integration
 include ci.mk

@@ -5,12 +5,15 @@ TOP_FLOW := tools/tools.mk flow/common/stage.tcl flow/common/tracks.tcl flow/rea
 TOP_NETLIST := $(TOP)/synth.v
 PARTITION_LEF ?= $(STATION)/station_queue.lef
 PARTITION_LIB ?= $(STATION)/station_queue_slow.lib
+PARTITION_FAST_LIB ?= $(STATION)/station_queue_fast.lib
 
-.PHONY: floorplan-readout_router place-readout_router
+.PHONY: floorplan-readout_router place-readout_router cts-readout_router route-readout_router \
+	final-readout_router gds-readout_router
 
 # The stages read the partition's views from the environment
 $(TOP)/%.odb $(TOP)/reports/placed_timing.txt: export PARTITION_LEF := $(PARTITION_LEF)
 $(TOP)/%.odb $(TOP)/reports/placed_timing.txt: export PARTITION_LIB := $(PARTITION_LIB)
+$(TOP)/%.odb: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
 
 # Layout stages of the top
 #
@@ -43,3 +46,50 @@ floorplan-readout_router: $(TOP)/4_grid.odb
 
 place-readout_router: $(TOP)/reports/placed_timing.txt
 	@cat $< $(TOP)/reports/placed_utilization.txt $(TOP)/reports/placed_gates.txt
+
+# Clock trunks and trees, routing and the final database
+#
+# The trunks are built on the placed database. From the trees on, the stages time the partitions
+# by their slow and fast views.
+TOP_ROUTING := flow/readout_router/corners.tcl $(PNR_OPTIONS) $(PARTITION_FAST_LIB)
+
+$(eval $(call top_stage,8_clock_trunk,clock_trunk,$(TOP)/7_detail_place.odb))
+$(eval $(call top_stage,9_clock_tree,clock_tree,$(TOP)/8_clock_trunk.odb $(TOP_ROUTING)))
+$(eval $(call top_stage,10_global_route,global_route,$(TOP)/9_clock_tree.odb $(TOP_ROUTING)))
+$(eval $(call top_stage,11_detail_route,detail_route,$(TOP)/10_global_route.odb $(TOP_ROUTING)))
+$(eval $(call top_stage,12_eco,eco,$(TOP)/11_detail_route.odb $(TOP_ROUTING)))
+$(eval $(call top_stage,13_fill,fill,$(TOP)/12_eco.odb))
+$(eval $(call top_stage,final,final,$(TOP)/13_fill.odb $(TOP_ROUTING)))
+
+cts-readout_router: $(TOP)/9_clock_tree.odb
+	@cat $(TOP)/reports/clock_tree_balance.txt
+
+route-readout_router: $(TOP)/12_eco.odb
+	@grep -h "WNS\|nothing" $(TOP)/logs/12_eco.log
+
+final-readout_router: $(TOP)/final.odb $(TOP)/final.gds
+	@cat $(TOP)/reports/final.txt
+
+# GDS of the routed top
+#
+# The cells and map SRAMs come from the kit's GDS and the partitions from the partition's own, all
+# read at run time. The merge reads a relative path from the DEF's folder, so the partition's
+# files are given by full path.
+TOP_GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) $(abspath $(PARTITION_LEF))
+TOP_GDS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+TOP_GDS_BLOCKS := $(abspath $(STATION)/final.gds)
+
+gds-readout_router: $(TOP)/final.gds
+
+$(TOP)/gds.inputs: $(TOP)/final.odb FORCE
+	@$(call update_stamp,$(KLAYOUT_VERSION) $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) $(TOP_GDS_BLOCKS),flow/readout_router/merge_gds.py \
+		$(TOP)/final.def $(PARTITION_LEF) $(STATION)/final.gds)
+
+$(TOP)/final.gds: $(TOP)/gds.inputs
+	@echo "layout: GDS merge"
+	klayout -zz -r flow/readout_router/merge_gds.py -rd def_file=$(TOP)/final.def -rd gds_file=$@ \
+		-rd lef_files="$(TOP_GDS_LEFS)" -rd cell_files="$(TOP_GDS_CELLS)" -rd block_files="$(TOP_GDS_BLOCKS)" \
+		-rd map_file=$(STATION_GDS_MAP) 2>&1 | tee $(TOP)/logs/gds.log

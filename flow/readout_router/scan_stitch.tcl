@@ -160,7 +160,20 @@ foreach master $scan_masters {
         }
     }
 }
-puts "scan stitch: [dict size $receivers] flops receive a crossing, a port or a constant"
+
+# Add the second stages, which take a receiver's output and must feed only the next stage
+foreach master $scan_masters {
+    foreach inst [instances_of $master] {
+        set source [data_source [[$inst findITerm D] getNet]]
+        if {$source ne "" && $source ne "port" && [dict exists $receivers [$source getName]]} {
+            dict set second_stages [$inst getName] 1
+        }
+    }
+}
+if {[info exists second_stages]} {
+    set receivers [dict merge $receivers $second_stages]
+}
+puts "scan stitch: [dict size $receivers] flops receive a crossing, a port or a constant, or take a receiver's output"
 
 # Share each clock's flops among its chains, north to south
 #

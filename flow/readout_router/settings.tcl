@@ -10,9 +10,12 @@ set partition_lib $::env(PARTITION_LIB)
 #
 # The spine runs along the whole west edge. The partitions stand in a column east of it, station 0
 # at the north, and the east channel holds the rd_clk trunk, the station gates and the port slices.
+# Beside the map SRAMs only the band between them and the partitions carries the spine's wires
+# north and south, so the spine is 540 um wide: at 400 um the band held 190 um and global routing
+# overflowed there by about 200 tracks.
 set site CoreSite
 set core_margin 10.08
-set spine_width 400.32
+set spine_width 540.0
 set partition_channel 20.0
 set east_channel 40.32
 set partition_orientation R0
@@ -73,7 +76,10 @@ set top_strap_pitch 75.6
 set top_strap_offset 20.0
 
 # Placement
-set placement_density 0.55
+#
+# A density of 0.75 keeps each lane's logic beside its SRAM and the filter in the middle, where a
+# lower one spreads them along the whole spine and adds to the wires that cross the bands.
+set placement_density 0.75
 set placement_overflow 0.05
 
 # Scan
@@ -97,3 +103,71 @@ set scan_chains {
     10 cfg_clk {} {}
 }
 set scan_strip_width 20.0
+
+# Clock trunks
+#
+# A repeater costs more than 500 um of wire on the upper layers, so repeaters stand up to 1000 um
+# apart. The port buffer sits 5 um inside the core edge, and the far tap 5 um clear of the halo,
+# level with the channel that the crossing takes.
+set trunk_buffer_master sg13g2_buf_8
+set crossing_buffer_master sg13g2_buf_16
+set trunk_repeater_distance 1000.0
+set trunk_root_reach 100.0
+set trunk_edge_clearance 5.0
+set local_clocks {nbrw_clk nbre_clk cfg_clk}
+
+# Clock trees
+#
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives eight sinks at most.
+set cts_cluster_size 8
+set clock_skew_bound 0.15
+
+# Balance of the trees
+#
+# Trees below the trunks are balanced to the latest leaves of their clock within 50 ps, with
+# delay cells from the longest to a buffer of the smallest drive as the finest step. Behind a
+# gate a strong buffer first takes the tree, and a gate is delayed ahead of its clock pin up to
+# the planned 1.2 ns.
+set balance_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set balance_driver_master sg13g2_buf_8
+set balance_tolerance 0.05
+set balance_rounds 12
+set gate_latency_aim 1.2
+
+# Timing repair
+#
+# The SRAM data, address and control pins need far more hold than a flop, so the paths into them
+# are repaired to 0.1 ns and all others to 0.05 ns. Setup is repaired to 0.3 ns, which the routed
+# wires at the slow corner's RC take back from the estimates on the long lane-to-filter paths. The
+# neighbor lanes, timed at the pin, are repaired for hold to the minimum input delay of mode shift.
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set setup_margin 0.3
+set pin_timed_inputs {
+    nbrw_clk {nbrw_cand[*] nbrw_valid}
+    nbre_clk {nbre_cand[*] nbre_valid}
+}
+
+# Global route
+#
+# Metal1 keeps the partition's cut, since the rails and the cells' own pins already fill most of
+# it. The bands beside the SRAMs need nearly all of Metal2 and Metal4 for the wires that run north
+# and south, so these take far smaller cuts than in the partition.
+set layer_adjustments {
+    Metal1 0.65
+    Metal2 0.3
+    Metal3 0.3
+    Metal4 0.05
+    Metal5 0.05
+}
+set diode_master sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Detailed route and fill
+#
+# A route that does not close is taken up again from its wires, up to three calls in all.
+set route_end_iteration 64
+set route_calls 3
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_corners {slow 1.12 fast 0.88}

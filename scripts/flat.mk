@@ -1,0 +1,100 @@
+# Flat measurements of the routed top
+
+.PHONY: flat-readout_router flat-timing-readout_router clock-insertion-readout_router \
+	trunk-latency-readout_router flat-cases flat-timing-cases clock-insertion-cases trunk-latency-cases
+
+FLAT_REPORTS := $(TOP)/reports
+FLAT_CASES := $(TOP)/cases
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_INPUTS := $(TOP)/final.v $(TOP)/final.spef $(STATION)/final.v $(STATION)/final.spef
+FLAT_GATE := sg13g2_slgcp_1
+FLAT_EXTRA_SDC ?=
+
+# Run a flat measurement of the top
+#
+# Arguments: script, mode, corner, report. The top's final netlist is linked with the partition's,
+# and every partition instance reads the partition's parasitics.
+flat_command = FLAT_NETLISTS='$(TOP)/final.v $(STATION)/final.v' FLAT_TOP=readout_router \
+	FLAT_SPEF=$(TOP)/final.spef FLAT_BLOCK=station_queue FLAT_BLOCK_SPEF=$(STATION)/final.spef \
+	FLAT_MACROS='$(TOP_MACROS) $(STATION_MACROS)' FLAT_SDC='$(TOP_SDC) $(FLAT_EXTRA_SDC)' FLAT_CLOCKS='core_clk rd_clk' \
+	FLAT_GATE=$(FLAT_GATE) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4) $(CHECK_PNR) scripts/$(1).tcl
+
+flat-readout_router: flat-timing-readout_router clock-insertion-readout_router trunk-latency-readout_router
+	@echo "flat-readout_router: PASS"
+
+# Time the top and its partitions flat, in both modes at the slow and fast corners
+flat-timing-readout_router: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_REPORTS)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		$(call flat_command,flat_timing,$$mode,$$corner,$(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.txt) \
+			> $(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep "^flat timing:" $(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.log || failed=1; \
+	done; done; \
+	if [ $$failed = 1 ]; then echo "flat-timing-readout_router: FAIL"; exit 1; fi; \
+	echo "flat-timing-readout_router: PASS"
+
+# Measure the insertion and skew of every clock, flat and within the partitions
+clock-insertion-readout_router: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_REPORTS)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+		$(call flat_command,clock_insertion,func,$$corner,$(FLAT_REPORTS)/clock_insertion_$$corner.txt) \
+			> $(FLAT_REPORTS)/clock_insertion_$$corner.log 2>&1 || failed=1; \
+		grep "^clock insertion:" $(FLAT_REPORTS)/clock_insertion_$$corner.log || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "clock-insertion-readout_router: FAIL"; exit 1; fi; \
+	echo "clock-insertion-readout_router: PASS"
+
+# Measure each regional gate's latency along the trunk, and write the trunk table
+trunk-latency-readout_router: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_REPORTS)
+	@failed=0; rm -f $(FLAT_REPORTS)/trunk.txt; \
+	for corner in $(FLAT_CORNERS); do \
+		$(call flat_command,trunk_latency,func,$$corner,$(FLAT_REPORTS)/trunk_$$corner.txt) \
+			> $(FLAT_REPORTS)/trunk_$$corner.log 2>&1 || failed=1; \
+		grep "^trunk latency:" $(FLAT_REPORTS)/trunk_$$corner.log || failed=1; \
+		if [ -f $(FLAT_REPORTS)/trunk_$$corner.txt ]; then \
+			cat $(FLAT_REPORTS)/trunk_$$corner.txt >> $(FLAT_REPORTS)/trunk.txt; echo >> $(FLAT_REPORTS)/trunk.txt; \
+		fi; \
+	done; \
+	if [ $$failed = 1 ]; then echo "trunk-latency-readout_router: FAIL"; exit 1; fi; \
+	echo "trunk-latency-readout_router: PASS, table in $(FLAT_REPORTS)/trunk.txt"
+
+# Show that each measurement fails on a block clocked 2 ns after the top
+#
+# The case has no parasitics. Its block captures straight from a top register, behind a gate
+# that four delay cells hold back, so hold fails flat, the clock's skew is 2.4 ns and the gate's
+# latency 2.3 ns at the slow corner.
+flat_case_command = FLAT_NETLISTS='tests/cases/flat_late_block_top.v tests/cases/flat_late_block.v' \
+	FLAT_TOP=flat_case FLAT_SPEF= FLAT_BLOCK=flat_case_block FLAT_BLOCK_SPEF= FLAT_MACROS= \
+	FLAT_SDC=tests/cases/flat_late_block.sdc FLAT_CLOCKS=core_clk FLAT_GATE=$(FLAT_GATE) \
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(FLAT_CASES)/$(1).txt $(CHECK_PNR) scripts/$(1).tcl
+
+flat-cases: flat-timing-cases clock-insertion-cases trunk-latency-cases
+	@echo "flat-cases: PASS"
+
+flat-timing-cases: CASE_COMMAND = $(call flat_case_command,flat_timing)
+flat-timing-cases: CASE_REPORT = $(FLAT_CASES)/flat_timing.log
+flat-timing-cases: CASE_EXPECTED = flat timing: FAIL  mode func, corner slow: .* worst hold -
+flat-timing-cases: CASE_INPUT = a block clocked 2 ns after the top
+flat-timing-cases:
+	@mkdir -p $(FLAT_CASES)
+	$(expect_failure)
+
+clock-insertion-cases: CASE_COMMAND = $(call flat_case_command,clock_insertion)
+clock-insertion-cases: CASE_REPORT = $(FLAT_CASES)/clock_insertion.log
+clock-insertion-cases: CASE_EXPECTED = clock insertion: FAIL  core_clk skew
+clock-insertion-cases: CASE_INPUT = a block clocked 2 ns after the top
+clock-insertion-cases:
+	@mkdir -p $(FLAT_CASES)
+	$(expect_failure)
+
+trunk-latency-cases: CASE_COMMAND = $(call flat_case_command,trunk_latency)
+trunk-latency-cases: CASE_REPORT = $(FLAT_CASES)/trunk_latency.log
+trunk-latency-cases: CASE_EXPECTED = trunk latency: FAIL  corner slow: 1 gates later than
+trunk-latency-cases: CASE_INPUT = a gate behind four delay cells
+trunk-latency-cases:
+	@mkdir -p $(FLAT_CASES)
+	$(expect_failure)

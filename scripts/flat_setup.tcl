@@ -1,0 +1,117 @@
+# Flat design across the hierarchy
+#
+# Sourced by the flat measurements. FLAT_NETLISTS holds the top's netlist and the netlists of its
+# blocks, FLAT_TOP the top module, FLAT_SPEF the top's parasitics and FLAT_BLOCK_SPEF those of a
+# block, read for every instance of FLAT_BLOCK. FLAT_MACROS names the SRAMs, FLAT_SDC the
+# constraint files, read in order, FLAT_MODE the mode and FLAT_CORNER the corner. FLAT_SPEF,
+# FLAT_BLOCK and FLAT_BLOCK_SPEF may be empty, for a design without parasitics or blocks.
+
+set flat_corners {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 0.88}
+}
+
+# Stop with a failure
+proc flat_fail {message} {
+    global flat_name
+    puts "$flat_name: FAIL  $message"
+    puts "$flat_name: FAIL"
+    exit 1
+}
+
+# Read a setting from the environment
+proc flat_setting {name} {
+    if {![info exists ::env($name)]} {
+        flat_fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+# Check that every input is there
+set mode [flat_setting FLAT_MODE]
+set corner [flat_setting FLAT_CORNER]
+if {![dict exists $flat_corners $corner]} {
+    flat_fail "unknown corner $corner"
+}
+lassign [dict get $flat_corners $corner] cell_corner macro_corner capacitance_scale
+set liberty_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_corner.lib]
+foreach macro [flat_setting FLAT_MACROS] {
+    lappend liberty_files $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+set netlists [flat_setting FLAT_NETLISTS]
+set top_spef [flat_setting FLAT_SPEF]
+set block [flat_setting FLAT_BLOCK]
+set block_spef [flat_setting FLAT_BLOCK_SPEF]
+set sdc_files [flat_setting FLAT_SDC]
+foreach file [concat $liberty_files $netlists $top_spef $block_spef $sdc_files] {
+    if {![file exists $file]} {
+        flat_fail "missing input $file"
+    }
+}
+if {![llength $netlists]} {
+    flat_fail "no netlist given"
+}
+
+# Read the cells and the netlists, and link the top with its blocks
+puts "$flat_name: mode $mode, corner $corner"
+foreach file $liberty_files {
+    read_liberty $file
+}
+foreach file $netlists {
+    read_verilog $file
+}
+if {![link_design -no_black_boxes [flat_setting FLAT_TOP]]} {
+    flat_fail "the netlists do not link: a cell has no timing view"
+}
+
+# Read a parasitics file at the corner's RC
+#
+# The files hold nominal wires. As in sign-off, the slow corner takes 12% more capacitance and the
+# fast corner 12% less, by the unit of capacitance in a copy beside the report.
+proc read_corner_spef {spef args} {
+    global corner capacitance_scale
+    set name [file tail [file dirname [file normalize $spef]]]_[file rootname [file tail $spef]]_$corner.spef
+    set copy [file join [file dirname [flat_setting FLAT_REPORT]] $name]
+    if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+        set file [open $spef]
+        set text [read $file]
+        close $file
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" text]} {
+            flat_fail "$spef does not give its capacitance in PF"
+        }
+        set file [open $copy w]
+        puts -nonewline $file $text
+        close $file
+    }
+    read_spef {*}$args $copy
+}
+
+# Read the parasitics, the block's for each of its instances
+set block_instances {}
+if {$block ne ""} {
+    set block_instances [get_cells -hierarchical -filter "ref_name == $block"]
+    if {![llength $block_instances]} {
+        flat_fail "no instance of $block"
+    }
+}
+if {$top_spef ne ""} {
+    read_corner_spef $top_spef
+} else {
+    puts "$flat_name: note: no parasitics for the top, wires are ideal"
+}
+if {$block_spef ne ""} {
+    foreach inst $block_instances {
+        read_corner_spef $block_spef -path [get_full_name $inst]
+    }
+} elseif {[llength $block_instances]} {
+    puts "$flat_name: note: no parasitics for the blocks, wires are ideal"
+}
+puts "$flat_name: [llength $netlists] netlists, [llength $block_instances] instances of '$block'"
+
+# Time behind the built trees, with the scan controls held by the mode
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+set ::scan_controls_free 0
+foreach file $sdc_files {
+    read_sdc $file
+}
