@@ -9,7 +9,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INPUTS := $(TOP)/final.v $(TOP)/final.spef $(STATION)/final.v $(STATION)/final.spef
 FLAT_GATE := sg13g2_slgcp_1
-FLAT_EXTRA_SDC ?=
+FLAT_EXTRA_SDC ?= constraints/readout_router_flat.sdc
 
 # Run a flat measurement of the top
 #
