@@ -200,3 +200,15 @@ include scripts/flat.mk
 
 # Continuous integration
 include ci.mk
+
+# Hand-off views of both levels
+.PHONY: handoff signoff
+handoff: final-station_queue final-readout_router
+	@echo "handoff: views of both levels are in $(STATION) and $(TOP)"
+
+# Rebuild every level and run the sign-off command and the project's own checks
+signoff: handoff
+	$(SIGNOFF) run signoff/station_queue.toml --out $(BUILD)/signoff/station_queue
+	$(SIGNOFF) run signoff/readout_router.toml --out $(BUILD)/signoff/readout_router
+	$(MAKE) flat-readout_router utilization-station_queue utilization-readout_router \
+		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist
