@@ -99,12 +99,22 @@ set_input_delay {*}$core_outside -min [lindex $track_finder_in 0] $ports
 set_input_delay {*}$core_outside -max [lindex $track_finder_in 1] $ports
 
 # Neighbor lanes, west edge
+#
+# In the functional mode they are timed at the pin against their forwarded clock. Scan shift
+# gives them the same budget as every other port, against the mean arrival.
+if {$mode eq "func"} {
+    set nbrw_reference [list -clock nbrw_clk]
+    set nbre_reference [list -clock nbre_clk]
+} else {
+    set nbrw_reference $nbrw_outside
+    set nbre_reference $nbre_outside
+}
 set ports [get_ports {nbrw_cand[*] nbrw_valid}]
-set_input_delay -clock nbrw_clk -min [lindex $neighbor_in 0] $ports
-set_input_delay -clock nbrw_clk -max [lindex $neighbor_in 1] $ports
+set_input_delay {*}$nbrw_reference -min [lindex $neighbor_in 0] $ports
+set_input_delay {*}$nbrw_reference -max [lindex $neighbor_in 1] $ports
 set ports [get_ports {nbre_cand[*] nbre_valid}]
-set_input_delay -clock nbre_clk -min [lindex $neighbor_in 0] $ports
-set_input_delay -clock nbre_clk -max [lindex $neighbor_in 1] $ports
+set_input_delay {*}$nbre_reference -min [lindex $neighbor_in 0] $ports
+set_input_delay {*}$nbre_reference -max [lindex $neighbor_in 1] $ports
 
 # Register port, west edge
 set ports [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]

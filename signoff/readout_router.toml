@@ -34,3 +34,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout"
+
+# Crossings
+#
+# Single-bit levels and Gray-coded pointers go through synchronizers: the register-port request
+# and its done flag (four-phase), the neighbor FIFOs' pointers, the gate override bits, which
+# are static while a gate's region works, and each partition's busy level for its read gate.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.done", "u_cfg_port.request", "u_link_east.read_gray", "u_link_east.write_gray", "u_link_west.read_gray", "u_link_west.write_gray", "u_reg_file.gate_override", "u_station*.busy"]
+reason = "four-phase handshake levels, Gray-coded FIFO pointers, static override bits and the partitions' busy levels"
+
+# Each raw reset clears its own domain's reset synchronizer and enters the others' through their
+# foreign stages, so every side is released on its own clock.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rd_rst_n", "nbrw_rst_n", "nbre_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized per side on the side's free-running clock"
+
+# Data held steady while a synchronized flag says it may be read
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_east.entries", "u_link_west.entries"]
+to = ["u_lane3.input_cand", "u_lane2.input_cand"]
+reason = "FIFO words, read only after the Gray write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.result", "u_cfg_port.access_address", "u_cfg_port.access_write", "u_cfg_port.access_write_data"]
+reason = "register-port fields, held for the whole four-phase handshake and taken after the synchronized request or done flag"
