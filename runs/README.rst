@@ -86,8 +86,18 @@ Each row is a run of the flow or of the sign-off command that decided something.
      - 0
      - 0
      - 403,337
+   * - r09
+     - 829536c
+     - top
+     - GDS, layout and timing checks
+     - +0.167
+     - 0
+     - +0.058
+     - 0
+     - 0 (router); deck not run
+     - 554,767
 
 Records
 -------
 
-A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07) and *partition signed off* (r08). runs/signoff.csv holds the figures that the sign-off command recorded.
+A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) and *top routed with the planned trunk* (r09). runs/signoff.csv holds the figures that the sign-off command recorded.
