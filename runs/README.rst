@@ -93,7 +93,7 @@ Each row is a run of the flow or of the sign-off command that decided something.
      - +0.167
      - 0
      - +0.058
-     - 0
+     - 16 edges, adjusted capacity only
      - 0 (router); deck not run
      - 554,767
 

@@ -1,7 +1,7 @@
 r09: top routed with the planned trunk
 ======================================
 
-The top was taken from placement through the clock trunk, the tree below the gates, global and detailed routing, fill and the GDS merge with the four partitions (commit 829536c). The core_clk trunk reaches the ten core gates 1.05 to 1.22 ns after the block pin at the slow corner, against 1.5 ns, and the rd_clk trunk the four read gates at 0.79 to 0.80 ns. The router left 0 violations, and global routing 0 overflow after its last incremental pass.
+The top was taken from placement through the clock trunk, the tree below the gates, global and detailed routing, fill and the GDS merge with the four partitions (commit 829536c). The core_clk trunk reaches the ten core gates 1.05 to 1.22 ns after the block pin at the slow corner, against 1.5 ns, and the rd_clk trunk the four read gates at 0.79 to 0.80 ns. Global routing ended with 16 gcell edges over their adjusted capacity by 16 tracks, all with free tracks left, and 75 antenna diodes inserted; detailed routing left 0 violations and 0 antenna violations.
 
 A run of the sign-off command's layout and timing checks on that layout (commit f4987bb) gave:
 
