@@ -205,7 +205,10 @@ foreach clock $clocks {
     }
 }
 
-# Stitch each chain from its scan input, through its flops and its partition, to its scan output
+# Stitch each chain from its scan input, through its partition and its flops, to its scan output
+#
+# The partition comes first, so that its scan input stays on the scan input port, as the RTL
+# connects it, and the equivalence checks see the partition's inputs unchanged.
 set report [open $build/reports/scan_chains.txt w]
 foreach {chain clock partition partition_chain} $scan_chains {
     set order [strip_order [dict get $members $chain]]
@@ -222,29 +225,26 @@ foreach {chain clock partition partition_chain} $scan_chains {
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
 
-    # Join scan input and flops
+    # Start at the scan input
     set input_port [$block findBTerm "scan_in\[$chain\]"]
     set previous [$input_port getNet]
     if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $input_port connect $previous
     }
-    foreach inst $order {
-        [$inst findITerm SCD] connect $previous
-        set previous [pin_net [$inst findITerm Q] "[$inst getName]_scan"]
-        puts $report "$chain $clock [$inst getName]"
-    }
 
     # Pass through the partition's own chain
     if {$partition ne ""} {
         set inst [$block findInst $partition]
         set partition_input [$inst findITerm "scan_in\[$partition_chain\]"]
-        set tied [$partition_input getNet]
-        if {$tied ne "NULL"} {
-            $partition_input disconnect
-            remove_unread $tied
+        if {[$partition_input getNet] ne $previous} {
+            set tied [$partition_input getNet]
+            if {$tied ne "NULL"} {
+                $partition_input disconnect
+                remove_unread $tied
+            }
+            $partition_input connect $previous
         }
-        $partition_input connect $previous
         set partition_output [$inst findITerm "scan_out\[$partition_chain\]"]
         set open [$partition_output getNet]
         if {$open ne "NULL"} {
@@ -253,6 +253,13 @@ foreach {chain clock partition partition_chain} $scan_chains {
         }
         set previous [pin_net $partition_output "${partition}_scan_out_$partition_chain"]
         puts $report "$chain $clock $partition scan_in\[$partition_chain\] to scan_out\[$partition_chain\]"
+    }
+
+    # Join the top's flops
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set previous [pin_net [$inst findITerm Q] "[$inst getName]_scan"]
+        puts $report "$chain $clock [$inst getName]"
     }
 
     # Join the scan output
@@ -264,7 +271,7 @@ foreach {chain clock partition partition_chain} $scan_chains {
     }
     $output_port connect $previous
     set tail [expr {[llength $order] ? [[lindex $order end] getName] : "none"}]
-    puts "scan stitch: chain $chain on $clock, [llength $order] flops of the top, last $tail, then '$partition'"
+    puts "scan stitch: chain $chain on $clock, '$partition' then [llength $order] flops of the top, last $tail"
 }
 close $report
 
