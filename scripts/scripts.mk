@@ -19,7 +19,7 @@ scripts: gated-share scan-shift-station_queue scan-shift-readout_router x-check 
 	utilization-station_queue utilization-readout_router
 	@echo "scripts: PASS"
 
-scripts-cases: gated-share-cases scan-shift-cases x-check-cases utilization-cases
+scripts-cases: gated-share-cases scan-shift-cases x-check-cases utilization-cases idle-power-cases
 	@echo "scripts-cases: PASS"
 
 # Show that a script fails on its bad input for the expected reason
@@ -182,3 +182,32 @@ doc/images/station_queue.png: $(STATION)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF
 doc/images/readout_router.png: $(TOP)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) $(PARTITION_LEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
 	$(call picture_command,$<,$(PARTITION_LEF),$@)
+
+# Idle standard-cell power as a share of full load
+#
+# The sign-off command measures power in the window that its configuration selects: the idle
+# run after the history has expired, and the workload run while every queue is loaded. Each
+# level is run in both windows; the script sums the top and four partitions.
+POWER_RUNS := $(BUILD)/signoff/power
+.PHONY: idle-power idle-power-cases
+idle-power:
+	@mkdir -p $(POWER_RUNS) $(SCRIPTS)
+	@for level in station_queue readout_router; do for window in idle load; do \
+		echo "idle power: measuring $$level in the $$window window"; \
+		$(SIGNOFF) run signoff/$$level.toml --only power -D window=$$window \
+			--out $(POWER_RUNS)/$${level}_$$window > $(POWER_RUNS)_$${level}_$$window.log 2>&1 || \
+			{ tail -5 $(POWER_RUNS)_$${level}_$$window.log; exit 1; }; \
+	done; done
+	python3 scripts/idle_power.py --top-idle $(POWER_RUNS)/readout_router_idle/report.json \
+		--top-load $(POWER_RUNS)/readout_router_load/report.json \
+		--partition-idle $(POWER_RUNS)/station_queue_idle/report.json \
+		--partition-load $(POWER_RUNS)/station_queue_load/report.json | tee $(SCRIPTS)/idle_power.txt
+
+idle-power-cases: CASE_COMMAND = python3 scripts/idle_power.py --top-idle tests/cases/idle_power_busy/idle.json \
+	--top-load tests/cases/idle_power_busy/load.json --partition-idle tests/cases/idle_power_busy/idle.json \
+	--partition-load tests/cases/idle_power_busy/load.json
+idle-power-cases: CASE_REPORT = $(SCRIPT_CASES)/idle_power_busy.txt
+idle-power-cases: CASE_EXPECTED = IDLE POWER FAIL
+idle-power-cases: CASE_INPUT = an idle window with two thirds of the full-load power
+idle-power-cases:
+	$(expect_failure)

@@ -1,7 +1,11 @@
 # Readout request router, top level: implementation settings
-include = "signoff/readout_router.limits.toml"
+include = ["signoff/readout_router.limits.toml", "signoff/power_$window.toml"]
 design = "design.json"
 patience = 3
+
+# The power window: "workload" for sign-off, "load" and "idle" for the idle share
+[vars]
+window = "workload"
 
 [files]
 synth = "build/readout_router/synth.v"

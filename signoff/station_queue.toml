@@ -1,6 +1,10 @@
 # Station queue partition: implementation settings
-include = "signoff/station_queue.limits.toml"
+include = ["signoff/station_queue.limits.toml", "signoff/power_$window.toml"]
 design = "designs/station_queue.json"
+
+# The power window: "workload" for sign-off, "load" and "idle" for the idle share
+[vars]
+window = "workload"
 
 [files]
 synth = "build/station_queue/synth.v"

@@ -1,0 +1,3 @@
+# Power window: the whole workload run, for sign-off
+[power]
+workload = "test=workload"
