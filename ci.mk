@@ -7,7 +7,7 @@
 
 SIGNOFF = signoff
 CI := $(BUILD)/ci
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early check-placed-station_queue check-placed-cases
 

@@ -447,6 +447,27 @@ Utilization is standard-cell area, fill and decap aside, over the core area less
 
 A partition therefore needs about 1,060 by 1,060 um, 12% more area than the planned outline. The real outline is set from the synthesized area so that the first placement is near 47%, which gives 1,084.8 by 1,081.1 um at a staging depth of 12. A column of four such partitions with 20 um channels is about 4,300 um tall. A spine of 400 by 4,300 um has 1.72 mm², more than the 1.56 mm² needed, and its own final utilization comes to about 44%. The middle of the spine holds about 1,300 flops and 4,300 other cells (0.138 mm², 0.163 mm² at the end), which is 48% of an 840 by 400 um region and under its limit. Each port slice, about 0.010 mm² at the end, fills about a quarter of its 40 um wide strip of the east channel. All of these figures are estimates until the first synthesis.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline is frozen at the sizes that the first routed partition gave. The partition's die is 1,084.8 by 1,081.08 um (1,172,756 um²), and its routed database lands at 52.0% (run r08). The block's die is 1,685.28 by 4,407.48 um (7,427,838 um²), with the partition column, 20 um channels between partitions and a 40 um east channel (run r10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Die area
+     - Final utilization
+   * - ``station_queue``
+     - 1,084.8 x 1,081.08 um
+     - 1,172,756 um²
+     - 52.0% (target 52% within 2 points)
+   * - ``readout_router``
+     - 1,685.28 x 4,407.48 um
+     - 7,427,838 um²
+     - set by the partition column; the spine is not held to a target
+
 Power grid
 ----------
 
