@@ -47,3 +47,5 @@ The verdict lines of the run, before the pending rows were removed::
     FAIL  ir           2 of 3 items passed, 358 s
     FAIL  levels       1 of 2 items passed, 0 s
     SIGNOFF FAIL readout_router (not signed off): 16 passed; failed: equiv, rtl, power, ir, levels; not run: lock, design, bench, coverage, mutants, gatesim, frozen, drc, lvs, rebuilt, goals, faults, record
+
+A later run on the same layout (commit b3959be) took the gate-level runs and LVS: the bench passed on the synthesized and the final netlist from every start, and LVS passed with the partitions and the map SRAMs as black boxes, the partitions having passed their own LVS. DRC of the final top GDS was not run: the kit's deck with its extra rule sets had run 85 minutes on an earlier GDS of the top, finding 0 errors in the two of six extra sets that finished, before it was stopped.
