@@ -49,3 +49,5 @@ The verdict lines of the run, before the pending rows were removed::
     SIGNOFF FAIL readout_router (not signed off): 16 passed; failed: equiv, rtl, power, ir, levels; not run: lock, design, bench, coverage, mutants, gatesim, frozen, drc, lvs, rebuilt, goals, faults, record
 
 A later run on the same layout (commit b3959be) took the gate-level runs and LVS: the bench passed on the synthesized and the final netlist from every start, and LVS passed with the partitions and the map SRAMs as black boxes, the partitions having passed their own LVS. DRC of the final top GDS was not run: the kit's deck with its extra rule sets had run 85 minutes on an earlier GDS of the top, finding 0 errors in the two of six extra sets that finished, before it was stopped.
+
+A DRC run on the final top GDS (commit 2c68d52) then finished in 32 minutes: 862 rules of the kit's deck with its extra sets, 0 violations, the GDS matching the database. One M2.d marker lies inside ``u_station1``'s west pin, within the partition, which the check leaves out and whose own DRC passes. The checks of the top have now all passed on the final layout, across these partial runs; one whole run with ``--record`` is still to be made.
