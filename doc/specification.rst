@@ -369,7 +369,7 @@ Because less than 0.9 ns remains, the path has no logic, the data register is pl
 Floorplan
 ---------
 
-The spine runs along the whole west edge and is about 400 um wide. The four partitions form a column east of it, ``u_station0`` at the north. The four map SRAMs stand in a column against the west core edge, turned a quarter turn so that their pin edges face east (each 191.34 um wide and 784.48 um tall once turned), from north to south for lanes 2, 0, 1 and 3. The filter, lane FIFOs, register port and trunk root fill the middle of the spine between the lane 0 and lane 1 SRAMs, at no more than 60% utilization. The register file and counters lie in the band east of the lane SRAMs, with each station's drop counters beside its partition. Each station's arbiter and output register sit beside its partition and are fed by the lane FIFO heads, which run along the spine.
+The spine runs along the whole west edge and is 540 um wide. It was planned at about 400 um; at that width a trial global route of the top (before run r09, not kept as a record) overflowed in the band between the map SRAMs and the partitions, which is the only way north and south for the spine's wires beside the SRAMs, so the band was widened from 190 to 330 um. The four partitions form a column east of it, ``u_station0`` at the north. The four map SRAMs stand in a column against the west core edge, turned a quarter turn so that their pin edges face east (each 191.34 um wide and 784.48 um tall once turned), from north to south for lanes 2, 0, 1 and 3. The filter, lane FIFOs, register port and trunk root fill the middle of the spine between the lane 0 and lane 1 SRAMs, at no more than 60% utilization. The register file and counters lie in the band east of the lane SRAMs, with each station's drop counters beside its partition. Each station's arbiter and output register sit beside its partition and are fed by the lane FIFO heads, which run along the spine.
 
 The channels between partitions are planned at 20 um and may be at most 30 um. An east channel of about 40 um holds the ``rd_clk`` trunk, the four station read gates and the four port slices, each slice beside its partition and its block pins.
 
@@ -445,7 +445,7 @@ Utilization is standard-cell area, fill and decap aside, over the core area less
      - 1.115 mm²
      - 1.555 mm²
 
-A partition therefore needs about 1,060 by 1,060 um, 12% more area than the planned outline. The real outline is set from the synthesized area so that the first placement is near 47%, which gives 1,084.8 by 1,081.1 um at a staging depth of 12. A column of four such partitions with 20 um channels is about 4,300 um tall. A spine of 400 by 4,300 um has 1.72 mm², more than the 1.56 mm² needed, and its own final utilization comes to about 44%. The middle of the spine holds about 1,300 flops and 4,300 other cells (0.138 mm², 0.163 mm² at the end), which is 48% of an 840 by 400 um region and under its limit. Each port slice, about 0.010 mm² at the end, fills about a quarter of its 40 um wide strip of the east channel. All of these figures are estimates until the first synthesis.
+A partition therefore needs about 1,060 by 1,060 um, 12% more area than the planned outline. The real outline is set from the synthesized area so that the first placement is near 47%, which gives 1,084.8 by 1,081.1 um at a staging depth of 12. A column of four such partitions with 20 um channels is about 4,300 um tall. A spine of 400 by 4,300 um has 1.72 mm², more than the 1.56 mm² needed, and its own final utilization comes to about 44%. The middle of the spine holds about 1,300 flops and 4,300 other cells (0.138 mm², 0.163 mm² at the end), which is 48% of an 840 by 400 um region and under its limit. Each port slice, about 0.010 mm² at the end, fills about a quarter of its 40 um wide strip of the east channel. All of these figures are estimates until the first synthesis. The built spine is 540 um wide (see Floorplan), which gives it 2.37 mm² of core (540 by 4,387 um) and a lower utilization than this estimate.
 
 Frozen outline
 ~~~~~~~~~~~~~~
