@@ -197,6 +197,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 # Own measurements and tests
 include scripts/scripts.mk
 include scripts/flat.mk
+include tb/unit/unit.mk
 
 # Continuous integration
 include ci.mk
