@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification. The specification carries every fix, and each row names the testbench run or project script that covers it.
+Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, and R3 by the unit testbench of the clock control. The specification carries every fix, and each row names the testbench run or project script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ Before design work the specification was checked against the requirements by wor
      - A hold-over register that sampled the final enable, which contains the hold-over, kept its gate open for good after the first burst.
      - minor
      - The hold-over samples the OR of the work sources, not the enable.
-     - The idle power measured after a burst. The testbench sees only the pins, so no run checks the enables directly; a unit test of the clock control is still missing.
+     - The unit testbench of the clock control (``make unit-clock-control``) runs a burst of one cycle and of tens of cycles into every gate and checks that each gate pulses for the burst and exactly one more cycle, then stays quiet. It fails, as it must, on a copy of the clock control whose hold-over registers sample the enable (``make unit-clock-control-cases``). The idle power is measured after a burst as well.
    * - D13
      - A partition sized for 52% at its first placement ends near 61% once the clock tree, repair and hold buffers are in.
      - minor
@@ -97,3 +97,8 @@ Before design work the specification was checked against the requirements by wor
      - serious
      - The FIFO storage has no reset, and the core side's pointer synchronizer has three stages against two for the foreign reset, so the reset always arrives first.
      - The ``reset_neighbor`` run at stepped phases. No request appears that was not sent after the reset.
+   * - R3
+     - The four station read gates and the two neighbor gates took their reset term straight from the synchronized reset net, without the hold-over that every other source gets. They closed at the edge that released the reset, one cycle before the other gates, unlike the rule that a hold-over register keeps a gate open one cycle after its last source falls.
+     - minor
+     - Each read and neighbor gate takes its reset term from a release flop of its own on its free-running clock, as the core gates do, so it stays open for the edge after the release.
+     - The unit testbench of the clock control counts each gate's pulses around the power-up reset and each domain's reset alone. It failed 18 of 1,686 checks, all on these six gates, before the fix.

@@ -79,12 +79,15 @@ module clock_control
   logic [STATIONS-1:0] rd_override;
   logic [STATIONS-1:0] rd_work;
   logic [STATIONS-1:0] rd_hold;
+  logic [STATIONS-1:0] rd_released;
   logic [STATIONS-1:0] rd_enable;
   logic                nbrw_override;
   logic                nbrw_hold;
+  logic                nbrw_released;
   logic                nbrw_enable;
   logic                nbre_override;
   logic                nbre_hold;
+  logic                nbre_released;
   logic                nbre_enable;
 
   // Synchronize resets on the free-running clocks
@@ -383,11 +386,24 @@ module clock_control
     end
 
     assign rd_hold[s] = hold;
+
+    // Keep the read gate open one edge past its reset
+    logic released;
+
+    always_ff @(posedge rd_clk or negedge station_rd_rst_n[s]) begin
+      if (!station_rd_rst_n[s]) begin
+        released <= 1'b0;
+      end else begin
+        released <= 1'b1;
+      end
+    end
+
+    assign rd_released[s] = released;
   end
 
   // Form the read enables
   assign rd_work = busy_seen | station_rd_busy | slice_holding;
-  assign rd_enable = rd_work | rd_hold | rd_override | ~station_rd_rst_n;
+  assign rd_enable = rd_work | rd_hold | rd_override | ~rd_released;
 
   // Gate the read clock
   clock_gate u_gate_rd0 (
@@ -426,15 +442,18 @@ module clock_control
     .q(nbrw_override)
   );
 
+  // Keep the gate open one edge past its reset
   always_ff @(posedge nbrw_clk or negedge west_write_rst_n) begin
     if (!west_write_rst_n) begin
       nbrw_hold <= 1'b0;
+      nbrw_released <= 1'b0;
     end else begin
       nbrw_hold <= nbrw_enable;
+      nbrw_released <= 1'b1;
     end
   end
 
-  assign nbrw_enable = nbrw_input_valid || nbrw_hold || nbrw_override || !west_write_rst_n;
+  assign nbrw_enable = nbrw_input_valid || nbrw_hold || nbrw_override || !nbrw_released;
 
   clock_gate u_gate_nbrw (
     .clk(nbrw_clk),
@@ -451,15 +470,18 @@ module clock_control
     .q(nbre_override)
   );
 
+  // Keep the gate open one edge past its reset
   always_ff @(posedge nbre_clk or negedge east_write_rst_n) begin
     if (!east_write_rst_n) begin
       nbre_hold <= 1'b0;
+      nbre_released <= 1'b0;
     end else begin
       nbre_hold <= nbre_enable;
+      nbre_released <= 1'b1;
     end
   end
 
-  assign nbre_enable = nbre_input_valid || nbre_hold || nbre_override || !east_write_rst_n;
+  assign nbre_enable = nbre_input_valid || nbre_hold || nbre_override || !nbre_released;
 
   clock_gate u_gate_nbre (
     .clk(nbre_clk),
