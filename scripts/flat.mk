@@ -1,7 +1,7 @@
 # Flat measurements of the routed top
 
 .PHONY: flat-readout_router flat-timing-readout_router clock-insertion-readout_router \
-	trunk-latency-readout_router flat-cases flat-timing-cases clock-insertion-cases trunk-latency-cases
+	trunk-latency-readout_router flat-timing-signoff-parasitics flat-cases flat-timing-cases clock-insertion-cases trunk-latency-cases
 
 FLAT_REPORTS := $(TOP)/reports
 FLAT_CASES := $(TOP)/cases
@@ -13,15 +13,36 @@ FLAT_EXTRA_SDC ?= constraints/readout_router_flat.sdc
 
 # Run a flat measurement of the top
 #
-# Arguments: script, mode, corner, report. The top's final netlist is linked with the partition's,
-# and every partition instance reads the partition's parasitics.
+# Arguments: script, mode, corner, report, and optionally the top's and the partition's
+# parasitics in place of the flow's. The top's final netlist is linked with the partition's, and
+# every partition instance reads the partition's parasitics.
 flat_command = FLAT_NETLISTS='$(TOP)/final.v $(STATION)/final.v' FLAT_TOP=readout_router \
-	FLAT_SPEF=$(TOP)/final.spef FLAT_BLOCK=station_queue FLAT_BLOCK_SPEF=$(STATION)/final.spef \
+	FLAT_SPEF=$(or $(5),$(TOP)/final.spef) FLAT_BLOCK=station_queue FLAT_BLOCK_SPEF=$(or $(6),$(STATION)/final.spef) \
 	FLAT_MACROS='$(TOP_MACROS) $(STATION_MACROS)' FLAT_SDC='$(TOP_SDC) $(FLAT_EXTRA_SDC)' FLAT_CLOCKS='core_clk rd_clk' \
 	FLAT_GATE=$(FLAT_GATE) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(4) $(CHECK_PNR) scripts/$(1).tcl
 
 flat-readout_router: flat-timing-readout_router clock-insertion-readout_router trunk-latency-readout_router
 	@echo "flat-readout_router: PASS"
+
+# Time the top flat on the sign-off command's own extraction of each level
+#
+# The flow's extraction takes the platform's via resistances, which are lower than the
+# technology LEF's. This run reads instead the parasitics that the last whole sign-off runs of
+# both levels extracted at each corner, and needs those runs first.
+FLAT_SIGNOFF_SPEF := $(BUILD)/signoff/readout_router/parasitics/@RC@.spef
+FLAT_SIGNOFF_BLOCK_SPEF := $(BUILD)/signoff/station_queue/parasitics/@RC@.spef
+FLAT_SIGNOFF_REPORTS := $(TOP)/reports/signoff_parasitics
+
+flat-timing-signoff-parasitics: $(TOP)/final.v $(STATION)/final.v
+	@mkdir -p $(FLAT_SIGNOFF_REPORTS)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		$(call flat_command,flat_timing,$$mode,$$corner,$(FLAT_SIGNOFF_REPORTS)/flat_timing_$${mode}_$$corner.txt,$(FLAT_SIGNOFF_SPEF),$(FLAT_SIGNOFF_BLOCK_SPEF)) \
+			> $(FLAT_SIGNOFF_REPORTS)/flat_timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep "^flat timing:" $(FLAT_SIGNOFF_REPORTS)/flat_timing_$${mode}_$$corner.log || failed=1; \
+	done; done; \
+	if [ $$failed = 1 ]; then echo "flat-timing-signoff-parasitics: FAIL"; exit 1; fi; \
+	echo "flat-timing-signoff-parasitics: PASS"
 
 # Time the top and its partitions flat, in both modes at the slow and fast corners
 flat-timing-readout_router: $(FLAT_INPUTS)
