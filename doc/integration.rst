@@ -49,7 +49,7 @@ Clock trunk
 
 The ``core_clk`` trunk runs from its pin at the middle of the west edge to a root buffer in the spine, then north and south, and splits once more to the ten ``core_clk`` gates. The ``rd_clk`` trunk runs from the middle of the east edge along the east channel to the four station read gates. The neighbor clocks and ``cfg_clk`` have short trees beside their pins. Below each gate the tree balances the spine's leaves with each partition's clock port, whose own tree adds about 0.86 ns at the slow corner, and with the SRAM clock pins.
 
-The table gives each regional gate's clock-pin latency from its block pin on the routed top (commit d06da86), as the trunk script measures it with extracted parasitics. The limit is 1.5 ns, and the plan was 1.2 ns.
+The table gives each regional gate's clock-pin latency from its block pin on the routed top (commit 5f653b2), as the trunk script measures it with extracted parasitics. The limit is 1.5 ns, and the plan was 1.2 ns.
 
 .. list-table::
    :header-rows: 1
@@ -60,70 +60,70 @@ The table gives each regional gate's clock-pin latency from its block pin on the
      - Fast corner (ns)
    * - ``u_gate_filter``
      - ``core_clk``
-     - 1.219
-     - 0.495
+     - 1.227
+     - 0.498
    * - ``u_gate_lane0``
      - ``core_clk``
-     - 1.081
-     - 0.427
+     - 1.099
+     - 0.435
    * - ``u_gate_lane1``
      - ``core_clk``
-     - 1.085
-     - 0.429
+     - 1.122
+     - 0.440
    * - ``u_gate_lane2``
      - ``core_clk``
-     - 1.051
-     - 0.417
+     - 1.065
+     - 0.424
    * - ``u_gate_lane3``
      - ``core_clk``
-     - 1.055
-     - 0.419
+     - 1.083
+     - 0.427
    * - ``u_gate_nbre``
      - ``nbre_clk``
-     - 0.343
-     - 0.139
+     - 0.460
+     - 0.188
    * - ``u_gate_nbrw``
      - ``nbrw_clk``
-     - 0.367
-     - 0.148
+     - 0.354
+     - 0.143
    * - ``u_gate_rd0``
      - ``rd_clk``
-     - 0.790
-     - 0.318
+     - 0.844
+     - 0.337
    * - ``u_gate_rd1``
      - ``rd_clk``
-     - 0.790
-     - 0.317
+     - 1.132
+     - 0.449
    * - ``u_gate_rd2``
      - ``rd_clk``
-     - 0.799
-     - 0.319
+     - 1.062
+     - 0.419
    * - ``u_gate_rd3``
      - ``rd_clk``
-     - 0.799
-     - 0.319
+     - 1.059
+     - 0.417
    * - ``u_gate_regs``
      - ``core_clk``
-     - 1.222
-     - 0.496
+     - 1.225
+     - 0.497
    * - ``u_gate_station0``
      - ``core_clk``
-     - 1.052
-     - 0.418
+     - 1.064
+     - 0.423
    * - ``u_gate_station1``
      - ``core_clk``
-     - 1.082
-     - 0.428
+     - 1.099
+     - 0.434
    * - ``u_gate_station2``
+     - ``core_clk``
+     - 1.123
+     - 0.440
+   * - ``u_gate_station3``
      - ``core_clk``
      - 1.084
      - 0.428
-   * - ``u_gate_station3``
-     - ``core_clk``
-     - 1.055
-     - 0.419
 
-Flat across the hierarchy, with each partition instance's own parasitics, the slow corner gives these insertion delays and skews. The planned values were 4.7 ns and 4.0 ns from the pins.
+Flat across the hierarchy, with each partition instance's own parasitics, the slow corner gives these insertion delays and skews on the same layout (commit 5f653b2). The planned values were 4.7 ns and 4.0 ns from the pins. The tree builder put a balancing buffer ahead of ``u_gate_filter``, ``u_gate_regs``, ``u_gate_nbre`` and ``u_gate_rd1`` to ``u_gate_rd3``, which is why those gates are later than their trunk branches alone, and the latest ``rd_clk`` leaf is a reset synchronizer flop that the tree balanced with the partitions' read-side leaves.
 
 .. list-table::
    :header-rows: 1
@@ -134,22 +134,22 @@ Flat across the hierarchy, with each partition instance's own parasitics, the sl
      - Skew
      - Limit
    * - ``core_clk``
-     - 2.96 ns
+     - 3.10 ns
      - 5.1 ns
-     - 0.396 ns
+     - 0.488 ns
      - 0.7 ns
    * - ``rd_clk``
-     - 1.87 ns
+     - 2.53 ns
      - 4.6 ns
-     - 0.321 ns
+     - 0.353 ns
      - 0.7 ns
    * - ``core_clk`` within a partition
-     - 0.86 ns from its port
+     - 0.85 to 0.87 ns from its port
      - 2.7 ns
      - 0.141 ns
      - 0.5 ns
 
-The trunk came out faster than planned, so the gates lead the leaves by about 1.9 ns rather than 3.5 ns. The enables therefore have more room than the plan allowed for.
+The trunk came out faster than planned, so the gates lead the latest leaves by about 2 ns rather than 3.5 ns. The enables therefore have more room than the plan allowed for.
 
 Open items
 ----------

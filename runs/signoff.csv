@@ -1,4 +1,23 @@
 name,figure,value
+readout_router,bench_drain_pct,100
+readout_router,bench_idle_end_ns,40253
+readout_router,bench_idle_start_ns,35995
+readout_router,bench_latency_cycles,9
+readout_router,bench_load_end_ns,52978
+readout_router,bench_load_start_ns,15550
+readout_router,cell_area_um2,558425
+readout_router,core_area_um2,7.30122e+06
+readout_router,die_area_um2,7.42784e+06
+readout_router,excepted_endpoints,7536
+readout_router,exceptions,17
+readout_router,hold_slack_ns,0.058542
+readout_router,max_delays_ns,8.3
+readout_router,period_ns,8.3167
+readout_router,power_mw,101.584
+readout_router,setup_slack_ns,0.395371
+readout_router,synth_cells,21076
+readout_router,timed_endpoints,24964
+readout_router,wire_length_um,2.91863e+06
 station_queue,bench_drain_pct,100
 station_queue,bench_idle_end_ns,40253
 station_queue,bench_idle_start_ns,35995
@@ -13,7 +32,7 @@ station_queue,exceptions,5
 station_queue,hold_slack_ns,0.076892
 station_queue,max_delays_ns,8.3
 station_queue,period_ns,8.3167
-station_queue,power_mw,19.9939
+station_queue,power_mw,19.9944
 station_queue,setup_slack_ns,0.324067
 station_queue,synth_cells,12981
 station_queue,timed_endpoints,18058
