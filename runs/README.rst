@@ -116,8 +116,18 @@ Each row is a run of the flow or of the sign-off command that decided something.
      - 9 edges, adjusted capacity only
      - 0
      - 558,425
+   * - r14
+     - 5f653b2 (files of c7ecd40)
+     - top
+     - GDS, whole sign-off run, PASS
+     - +0.395
+     - 0
+     - +0.059
+     - 9 edges, adjusted capacity only
+     - 0
+     - 558,425
 
 Records
 -------
 
-A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) and *release flops for the read and neighbor gates* (r13). runs/signoff.csv holds the figures that the sign-off command recorded.
+A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) and *release flops for the read and neighbor gates* (r13) and *the top signed off* (r14). runs/signoff.csv holds the figures that the sign-off command recorded.

@@ -13,7 +13,7 @@ readout_router,exceptions,17
 readout_router,hold_slack_ns,0.058542
 readout_router,max_delays_ns,8.3
 readout_router,period_ns,8.3167
-readout_router,power_mw,101.584
+readout_router,power_mw,101.585
 readout_router,setup_slack_ns,0.395371
 readout_router,synth_cells,21076
 readout_router,timed_endpoints,24964

@@ -12,10 +12,5 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-
-# The top metals carry only the supply straps, which would hide the cells and routing below
-foreach layer {TopMetal1 TopMetal2 TopVia1 TopVia2} {
-    gui::set_display_controls "Layers/$layer" visible false
-}
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"
