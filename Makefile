@@ -211,5 +211,6 @@ handoff: final-station_queue final-readout_router
 signoff: handoff
 	$(SIGNOFF) run signoff/station_queue.toml --out $(BUILD)/signoff/station_queue
 	$(SIGNOFF) run signoff/readout_router.toml --out $(BUILD)/signoff/readout_router
-	$(MAKE) flat-readout_router utilization-station_queue utilization-readout_router \
-		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist
+	$(MAKE) flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
+		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
+		unit-clock-control idle-power
