@@ -104,3 +104,9 @@ min = 99.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Frozen outline: 1,685.28 x 4,407.48 um, the partition column at 52% utilization with its
+# 20 um channels, the 540 um spine and the east channel.
+[[goal]]
+figure = "die_area_um2"
+max = 7427838

@@ -38,3 +38,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Frozen outline: 1,084.8 x 1,081.08 um, from 52% utilization of the area beside the queue SRAMs.
+[[goal]]
+figure = "die_area_um2"
+max = 1172756
