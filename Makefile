@@ -208,9 +208,15 @@ handoff: final-station_queue final-readout_router
 	@echo "handoff: views of both levels are in $(STATION) and $(TOP)"
 
 # Rebuild every level and run the sign-off command and the project's own checks
+#
+# Pass SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv, or --release for the
+# release bars.
+SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
-	$(SIGNOFF) run signoff/station_queue.toml --out $(BUILD)/signoff/station_queue
-	$(SIGNOFF) run signoff/readout_router.toml --out $(BUILD)/signoff/readout_router
+	$(SIGNOFF) run signoff/station_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/station_queue
+	$(SIGNOFF) run signoff/readout_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router
 	$(MAKE) flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
 		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
 		unit-clock-control idle-power
