@@ -100,6 +100,39 @@ foreach clock [lsort [dict keys $leaves]] {
             [expr {$judged ? $block_skew_limit : ""}] ""
     }
 }
+# Judge each SRAM clock pin against its domain's register leaves
+#
+# The trunk is balanced so that the SRAMs are clocked with the registers around them. A pin's
+# offset is its arrival less the median of the domain's register leaves, and the spread of the
+# pin with those leaves must stay within the skew limit.
+puts $report "SRAM clock pins"
+foreach clock $clocks {
+    if {![dict exists $leaves $clock]} {
+        continue
+    }
+    set registers {}
+    set sram_pins {}
+    foreach entry [dict get $leaves $clock] {
+        if {[regexp {/[AB]_CLK$} [lindex $entry 0]]} {
+            lappend sram_pins $entry
+        } else {
+            lappend registers $entry
+        }
+    }
+    set arrivals [lsort -real [lmap entry $registers { lindex $entry 1 }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+    puts $report [format "%s: %d SRAM clock pins, register leaves %.3f to %.3f ns, median %.3f ns" \
+        $clock [llength $sram_pins] $earliest $latest $median]
+    foreach entry [lsort -index 0 $sram_pins] {
+        lassign $entry name arrival
+        set spread [expr {max($latest, $arrival) - min($earliest, $arrival)}]
+        judge "  $clock SRAM pin spread" $spread $skew_limit \
+            [format "%s at %.3f ns, %+.3f ns from the median" $name $arrival [expr {$arrival - $median}]]
+    }
+}
+
 foreach clock $clocks {
     if {![dict exists $leaves $clock]} {
         puts $report "FAIL  $clock has no leaves"

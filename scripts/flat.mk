@@ -1,7 +1,8 @@
 # Flat measurements of the routed top
 
 .PHONY: flat-readout_router flat-timing-readout_router clock-insertion-readout_router \
-	trunk-latency-readout_router flat-timing-signoff-parasitics flat-cases flat-timing-cases clock-insertion-cases trunk-latency-cases
+	trunk-latency-readout_router flat-timing-signoff-parasitics flat-cases flat-timing-cases clock-insertion-cases \
+	clock-insertion-sram-cases trunk-latency-cases
 
 FLAT_REPORTS := $(TOP)/reports
 FLAT_CASES := $(TOP)/cases
@@ -87,13 +88,14 @@ trunk-latency-readout_router: $(FLAT_INPUTS)
 #
 # The case has no parasitics. Its block captures straight from a top register, behind a gate
 # that four delay cells hold back, so hold fails flat, the clock's skew is 2.4 ns and the gate's
-# latency 2.3 ns at the slow corner.
+# latency 2.3 ns at the slow corner. A map SRAM hangs on the delay line's end, about 2 ns after
+# the top register.
 flat_case_command = FLAT_NETLISTS='tests/cases/flat_late_block_top.v tests/cases/flat_late_block.v' \
-	FLAT_TOP=flat_case FLAT_SPEF= FLAT_BLOCK=flat_case_block FLAT_BLOCK_SPEF= FLAT_MACROS= \
+	FLAT_TOP=flat_case FLAT_SPEF= FLAT_BLOCK=flat_case_block FLAT_BLOCK_SPEF= FLAT_MACROS=RM_IHPSG13_1P_512x64_c2_bm_bist \
 	FLAT_SDC=tests/cases/flat_late_block.sdc FLAT_CLOCKS=core_clk FLAT_GATE=$(FLAT_GATE) \
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(FLAT_CASES)/$(1).txt $(CHECK_PNR) scripts/$(1).tcl
 
-flat-cases: flat-timing-cases clock-insertion-cases trunk-latency-cases
+flat-cases: flat-timing-cases clock-insertion-cases clock-insertion-sram-cases trunk-latency-cases
 	@echo "flat-cases: PASS"
 
 flat-timing-cases: CASE_COMMAND = $(call flat_case_command,flat_timing)
@@ -109,6 +111,14 @@ clock-insertion-cases: CASE_REPORT = $(FLAT_CASES)/clock_insertion.log
 clock-insertion-cases: CASE_EXPECTED = clock insertion: FAIL  core_clk skew
 clock-insertion-cases: CASE_INPUT = a block clocked 2 ns after the top
 clock-insertion-cases:
+	@mkdir -p $(FLAT_CASES)
+	$(expect_failure)
+
+clock-insertion-sram-cases: CASE_COMMAND = $(call flat_case_command,clock_insertion)
+clock-insertion-sram-cases: CASE_REPORT = $(FLAT_CASES)/clock_insertion_sram.log
+clock-insertion-sram-cases: CASE_EXPECTED = clock insertion: FAIL    core_clk SRAM pin spread .* u_sram/A_CLK
+clock-insertion-sram-cases: CASE_INPUT = an SRAM clocked 2 ns after a top register
+clock-insertion-sram-cases:
 	@mkdir -p $(FLAT_CASES)
 	$(expect_failure)
 

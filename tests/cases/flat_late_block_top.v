@@ -1,4 +1,4 @@
-// Flat measurement case: a block clocked 2 ns after the top
+// Flat measurement case: a block and an SRAM clocked 2 ns after the top
 
 module flat_case (core_clk, data_in, data_out);
     input core_clk;
@@ -25,4 +25,5 @@ module flat_case (core_clk, data_in, data_out);
     sg13g2_dlygate4sd3_1 u_delay_4 (.A(clock_late_3), .X(clock_late_4));
     sg13g2_slgcp_1 u_gate (.CLK(clock_late_4), .GATE(high), .SCE(low), .GCLK(clock_gated));
     flat_case_block u_block0 (.clock(clock_gated), .data_in(launch_q), .data_out(data_out));
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (.A_CLK(clock_late_4));
 endmodule
