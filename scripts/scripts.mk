@@ -13,13 +13,14 @@ macro_lefs = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 .PHONY: scripts scripts-cases gated-share gated-share-cases scan-shift-station_queue scan-shift-readout_router \
 	scan-shift-cases x-check x-check-netlist x-check-cases utilization-station_queue \
 	utilization-station_queue-placed utilization-readout_router utilization-readout_router-placed \
-	utilization-cases
+	utilization-cases cell-count cell-count-cases
 
 scripts: gated-share scan-shift-station_queue scan-shift-readout_router x-check x-check-netlist \
 	utilization-station_queue utilization-readout_router
 	@echo "scripts: PASS"
 
-scripts-cases: gated-share-cases scan-shift-cases x-check-cases utilization-cases idle-power-cases
+scripts-cases: gated-share-cases scan-shift-cases x-check-cases utilization-cases idle-power-cases \
+	cell-count-cases
 	@echo "scripts-cases: PASS"
 
 # Show that a script fails on its bad input for the expected reason
@@ -156,6 +157,27 @@ utilization-cases: CASE_INPUT = a top placement with 500 um channels
 utilization-cases:
 	$(expect_failure)
 
+# Placed cells of the whole block against the plan
+#
+# Each partition counts once for every instance at the top. Fill cells are left out, and buffers,
+# delay cells and ties are also given apart.
+CELL_ESTIMATE := 77000
+SRAM_COUNT := 12
+CELL_COUNT = python3 -B scripts/cell_count.py --estimate $(CELL_ESTIMATE) --srams $(SRAM_COUNT) \
+	$(foreach macro,$(TOP_MACROS) $(STATION_MACROS),--macro $(macro))
+
+cell-count: $(TOP)/final.def $(STATION)/final.def
+	@mkdir -p $(SCRIPTS)
+	$(CELL_COUNT) --top $(TOP)/final.def --partition station_queue=$(STATION)/final.def 2>&1 | tee $(SCRIPTS)/cell_count.txt
+
+cell-count-cases: CASE_COMMAND = $(CELL_COUNT) --top tests/cases/utilization_wide_channels.def \
+	--partition station_queue=tests/cases/cell_count_partition.def
+cell-count-cases: CASE_REPORT = $(SCRIPT_CASES)/cell_count_lost_srams.txt
+cell-count-cases: CASE_EXPECTED = cell count: FAIL  10 SRAMs placed, 12 planned
+cell-count-cases: CASE_INPUT = a top with two map SRAMs
+cell-count-cases:
+	$(expect_failure)
+
 # Layout pictures
 #
 # The flow platform's technology LEF spells one keyword in mixed case, which the picture tool's
@@ -164,9 +186,11 @@ PICTURES := $(BUILD)/pictures
 PICTURE_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PICTURE_TECH_LEF := $(PICTURES)/sg13g2_tech.lef
 PICTURE_SRAM_LEFS := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-PICTURE_STAGE ?= 7_detail_place
+PICTURE_PARTITION_LEF := $(PICTURES)/station_queue.lef
+PICTURE_STAGE ?= final
 picture_command = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_TECH_LEF) $(PICTURE_PLATFORM_LEF)/sg13g2_stdcell.lef $(PICTURE_SRAM_LEFS) $(2)' \
-	PICTURE_DEF='$(1)' PICTURE_PNG='$(abspath $(3))' PICTURE_WIDTH=600 $(LAYOUT_READER) scripts/layout_picture.tcl 2>&1 | tail -2
+	PICTURE_DEF='$(1)' PICTURE_PNG='$(abspath $(3))' PICTURE_WIDTH=$(4) PICTURE_SIGNAL_WIRES=$(5) \
+	$(LAYOUT_READER) scripts/layout_picture.tcl 2>&1 | tail -3
 
 .PHONY: pictures
 pictures: doc/images/station_queue.png doc/images/readout_router.png
@@ -175,13 +199,19 @@ $(PICTURE_TECH_LEF): $(PICTURE_PLATFORM_LEF)/sg13g2_tech.lef
 	@mkdir -p $(PICTURES)
 	sed 's/^ViaRULE /VIARULE /' $< > $@
 
+# Take the partition's supply pins out of its view for the top's picture
+$(PICTURE_PARTITION_LEF): $(PARTITION_LEF)
+	@mkdir -p $(PICTURES)
+	sed '/^  PIN VDD/,/^  END VDD/d; /^  PIN VSS/,/^  END VSS/d' $< > $@
+
+# Draw the partition with its wires, and the top with cells, macros and pins alone
 doc/images/station_queue.png: $(STATION)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
-	$(call picture_command,$<,,$@)
+	$(call picture_command,$<,,$@,400,on)
 
-doc/images/readout_router.png: $(TOP)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) $(PARTITION_LEF) scripts/layout_picture.tcl
+doc/images/readout_router.png: $(TOP)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) $(PICTURE_PARTITION_LEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
-	$(call picture_command,$<,$(PARTITION_LEF),$@)
+	$(call picture_command,$<,$(PICTURE_PARTITION_LEF),$@,300,off)
 
 # Idle standard-cell power as a share of full load
 #
