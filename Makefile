@@ -197,6 +197,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 # Own measurements and tests
 include scripts/scripts.mk
 include scripts/flat.mk
+include scripts/views.mk
 include tb/unit/unit.mk
 
 # Continuous integration
@@ -204,7 +205,7 @@ include ci.mk
 
 # Hand-off views of both levels
 .PHONY: handoff signoff
-handoff: final-station_queue final-readout_router
+handoff: final-station_queue final-readout_router $(TOP_VIEWS)
 	@echo "handoff: views of both levels are in $(STATION) and $(TOP)"
 
 # Rebuild every level and run the sign-off command and the project's own checks
@@ -219,4 +220,4 @@ signoff: handoff
 	$(SIGNOFF) run signoff/readout_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router
 	$(MAKE) flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
 		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
-		unit-clock-control idle-power cell-count
+		unit-clock-control idle-power cell-count compare-views

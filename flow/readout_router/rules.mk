@@ -93,3 +93,43 @@ $(TOP)/final.gds: $(TOP)/gds.inputs
 	klayout -zz -r flow/readout_router/merge_gds.py -rd def_file=$(TOP)/final.def -rd gds_file=$@ \
 		-rd lef_files="$(TOP_GDS_LEFS)" -rd cell_files="$(TOP_GDS_CELLS)" -rd block_files="$(TOP_GDS_BLOCKS)" \
 		-rd map_file=$(STATION_GDS_MAP) 2>&1 | tee $(TOP)/logs/gds.log
+
+# Views of the routed top for the chip
+#
+# Each timing view is written in a session of its own corner, with the partitions' views of that
+# corner and from the constraints without port drivers.
+TOP_VIEWS_SDC := constraints/readout_router_views.sdc
+TOP_CORNERS := slow typ fast
+TOP_VIEWS := $(TOP)/readout_router.lef $(foreach corner,$(TOP_CORNERS),$(TOP)/readout_router_$(corner).lib)
+
+.PHONY: views-readout_router
+views-readout_router: $(TOP_VIEWS)
+
+$(TOP)/abstract.inputs: $(TOP)/final.odb FORCE
+	@$(call update_stamp,$(PNR_VERSION) $(THREADS),$(TOP_FLOW) flow/readout_router/abstract.tcl $<)
+
+$(TOP)/readout_router.lef: private export PARTITION_LEF := $(PARTITION_LEF)
+$(TOP)/readout_router.lef: private export PARTITION_LIB := $(PARTITION_LIB)
+$(TOP)/readout_router.lef: $(TOP)/abstract.inputs
+	@echo "layout: abstract"
+	$(call run_layout_stage,flow/readout_router/abstract.tcl,$(TOP),$(TOP_SETTINGS),$(TOP_NETLIST),$(TOP_SDC),$(TOP)/logs/abstract.log)
+
+$(TOP)/views.inputs: $(TOP)/final.odb $(foreach corner,$(TOP_CORNERS),$(STATION)/station_queue_$(corner).lib) FORCE
+	@$(call update_stamp,$(PNR_VERSION) $(THREADS),$(TOP_FLOW) $(TOP_VIEWS_SDC) flow/readout_router/views.tcl $< \
+		$(TOP)/final.spef $(TOP)/final_slow.spef $(TOP)/final_fast.spef \
+		$(foreach corner,$(TOP_CORNERS),$(STATION)/station_queue_$(corner).lib))
+
+# Environment of each corner's session
+#
+# Arguments: corner.
+define top_view_corner
+$(TOP)/readout_router_$(1).lib: private export VIEW_CORNER := $(1)
+$(TOP)/readout_router_$(1).lib: private export PARTITION_LEF := $(PARTITION_LEF)
+$(TOP)/readout_router_$(1).lib: private export PARTITION_LIB := $(STATION)/station_queue_$(1).lib
+endef
+
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_view_corner,$(corner))))
+
+$(TOP)/readout_router_%.lib: $(TOP)/views.inputs
+	@echo "layout: $* timing view"
+	$(call run_layout_stage,flow/readout_router/views.tcl,$(TOP),$(TOP_SETTINGS),$(TOP_NETLIST),$(TOP_VIEWS_SDC),$(TOP)/logs/views_$*.log)
