@@ -265,6 +265,8 @@ Each station reads one request per ``rd_clk`` cycle, round-robin over the chambe
 
 Read-side latency. A copy queued at core edge E is published to the read side at core edge E+1. Counting the first ``rd_clk`` edge after that publication as read edge 1, the request can be read at read edge 4 and is offered at the station port (``stN_valid`` 1) after read edge 6. This holds when the station's read clock gate is already open, its queues are otherwise empty, its port is idle and ``xoff`` is low. The read gate opens within four ``rd_clk`` edges after the staging write. The testbench uses this latency, with a fast ``rd_clk``, to find the queue write edge from the port.
 
+First read after a read-side reset. Counting the rising edges of ``rd_clk`` after ``rd_rst_n`` rises, a request written after the reset is offered at the station port (``stN_valid`` 1) after edge 9 at the earliest. The nine edges are those of the reset synchronizer (2), the one edge that the read gate skips after its release while the synchronized ``busy`` catches up (1), the write-pointer synchronizer (3), and the read, the output buffer and the port slice (1 each). A request queued before edge 3 is offered exactly after edge 9, and one queued later follows the read-side latency above. The testbench checks the bound with ``rd_clk`` slowed to 200 ns, so that the core side queues its copies before the read side leaves reset.
+
 Station ports
 -------------
 

@@ -68,3 +68,9 @@ reason = "FIFO words, read only after the Gray write pointer has passed its sync
 scheme = "qualified"
 from = ["u_cfg_port.result", "u_cfg_port.access_address", "u_cfg_port.access_write", "u_cfg_port.access_write_data"]
 reason = "register-port fields, held for the whole four-phase handshake and taken after the synchronized request or done flag"
+
+# Spare refill of the reader's output buffer
+[[coverage.exclude]]
+module = "queue_reader"
+text = ["if (in_flight) begin"]
+reason = "no input reaches a spare refill while a read lands: a read issues only with room for its word, so spare_valid and in_flight are never both 1"

@@ -71,3 +71,9 @@ scheme = "synchroniser"
 from = ["g_writer[*].u_writer.write_gray", "u_reader.read_gray"]
 stages = 3
 reason = "Gray-coded queue pointers, one bit changing per update"
+
+# Spare refill of the reader's output buffer
+[[coverage.exclude]]
+module = "queue_reader"
+text = ["if (in_flight) begin"]
+reason = "no input reaches a spare refill while a read lands: a read issues only with room for its word, so spare_valid and in_flight are never both 1"

@@ -1,11 +1,83 @@
 // Readout router testbench
 
+// Collect the gated clock pulses of every region
+// A probe sits on every clock gate cell and, for the netlists where the cells are flattened away,
+// on the clock pins of the partitions and map SRAMs behind the gates.
+package gate_watch_pkg;
+
+  localparam int REGIONS = 16;
+  localparam int REGION_LANE = 0;
+  localparam int REGION_FILTER = 4;
+  localparam int REGION_REGS = 5;
+  localparam int REGION_STATION = 6;
+  localparam int REGION_READ = 10;
+  localparam int REGION_NEIGHBOR = 14;
+
+  longint pulse_ps [REGIONS] = '{default: -1};
+  longint pulses [REGIONS] = '{default: 0};
+  int     cell_probes [REGIONS] = '{default: 0};
+  int     pin_probes [REGIONS] = '{default: 0};
+  int     stray_probes = 0;
+
+  function automatic string region_name(int r);
+    string names [REGIONS] = '{"lane0", "lane1", "lane2", "lane3", "filter", "regs", "station0", "station1",
+                               "station2", "station3", "rd0", "rd1", "rd2", "rd3", "nbrw", "nbre"};
+    return names[r];
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Find the region of a probe from its path
+  function automatic void register(string path, bit on_cell, output int region);
+    region = -1;
+    for (int r = 0; r < REGIONS; r++) begin
+      if (on_cell && contains(path, {"u_gate_", region_name(r), "."})) region = r;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!on_cell && contains(path, "u_core_probe") && contains(path, $sformatf("station%0d", k))) region = REGION_STATION + k;
+      if (!on_cell && contains(path, "u_read_probe") && contains(path, $sformatf("station%0d", k))) region = REGION_READ + k;
+      if (!on_cell && contains(path, "u_lane_probe") && contains(path, $sformatf("lane%0d", k))) region = REGION_LANE + k;
+    end
+    if (region < 0) stray_probes++;
+    else if (on_cell) cell_probes[region]++;
+    else pin_probes[region]++;
+  endfunction
+
+endpackage
+
+module gate_probe #(parameter bit ON_CELL = 1'b1) (input wire clk);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gate_watch_pkg::*;
+
+  int  region;
+  real now;
+
+  initial register($sformatf("%m"), ON_CELL, region);
+
+  always @(posedge clk) begin
+    if (region >= 0 && (ON_CELL || cell_probes[region] == 0)) begin
+      now = $realtime;
+      pulse_ps[region] = longint'($floor(now * 1000.0 + 0.5));
+      pulses[region]++;
+    end
+  end
+
+endmodule
+
 module readout_router_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
   import router_model_pkg::*;
+  import gate_watch_pkg::*;
 
   localparam int XOFF_LIMIT = 5;
   localparam int STALL_LIMIT = 64;
@@ -105,6 +177,7 @@ module readout_router_tb;
   // other edge or reset change ever coincides with a core edge.
   longint core_half;
   longint rd_half;
+  longint rd_half_next;
   longint nbr_half [2];
   longint cfg_half;
   longint core_start;
@@ -148,6 +221,21 @@ module readout_router_tb;
   int          core_low_cfg_edges;
   longint      rd_fall_ps;
   longint      cfg_fall_ps;
+
+  // Watch the clock gates
+  bit          gates_armed = 1'b0;
+  bit          watched [REGIONS];
+  bit          core_need [REGIONS];
+  longint      core_edge_at;
+  bit          follow_up;
+  bit          history_settling;
+  longint      rd_edges;
+  longint      rd_edges_at_core [longint];
+  int          rd_released_edges;
+  bit          rd_need [STATIONS];
+  bit          nbr_need [2];
+  bit          nbr_taken [2];
+  longint      nbr_edge_at [2];
 
   // Watch the station ports
   longint      rd_edge_ps;
@@ -333,7 +421,11 @@ module readout_router_tb;
   // Drive the register port
   task automatic serve_access(bit write, logic [7:0] addr, logic [31:0] data, output logic [31:0] rdata);
     int cycles;
+    longint counts [REGIONS];
+    bit map_access;
     @(negedge cfg_clk);
+    counts = pulses;
+    map_access = write && addr == REG_MAP_CMD && data[1:0] != 2'b00 && !model.run;
     cfg_we = write;
     cfg_addr = addr;
     cfg_wdata = data;
@@ -350,6 +442,15 @@ module readout_router_tb;
     rdata = cfg_rdata;
     if (write && cfg_ack === 1'b1 && cfg_rdata !== 32'h0)
       fail("cfg_rdata", "0 after a write", $sformatf("0x%08h", cfg_rdata));
+
+    // Expect the register gate, and for a map command every lane gate, to have run for the access
+    if (gates_armed && cfg_ack === 1'b1) begin
+      if (watched[REGION_REGS] && pulses[REGION_REGS] == counts[REGION_REGS])
+        gate_closed(REGION_REGS, $sformatf("some edge of the access to 0x%02h", addr));
+      for (int l = 0; l < LANES; l++)
+        if (map_access && watched[REGION_LANE + l] && pulses[REGION_LANE + l] == counts[REGION_LANE + l])
+          gate_closed(REGION_LANE + l, "some edge of the map command");
+    end
     @(negedge cfg_clk);
     cfg_req = 1'b0;
     cycles = 0;
@@ -436,9 +537,13 @@ module readout_router_tb;
     if (data !== expected) fail($sformatf("cfg_rdata %s", name), $sformatf("0x%08h", expected), $sformatf("0x%08h", data));
   endtask
 
+  // Write RUN
+  // The history empties at the edge that raises RUN, before the model hears of it.
   task automatic set_run(bit value);
+    history_settling = value && !model.run;
     reg_write(REG_CTRL, {31'h0, value});
     model.set_run(value);
+    history_settling = 1'b0;
   endtask
 
   task automatic map_write(int index, logic [63:0] word);
@@ -529,6 +634,7 @@ module readout_router_tb;
 
     core_half = 2 * longint'($floor(period_ns * 250.0 + 0.5));
     rd_half = (test_name == "latency") ? 500 : 6238;
+    rd_half_next = rd_half;
     nbr_half[0] = 6238;
     nbr_half[1] = 6238;
     cfg_half = 24950;
@@ -552,6 +658,10 @@ module readout_router_tb;
       begin
         #(to_ns(rd_start));
         forever begin
+          if (rd_half_next != rd_half) begin
+            rd_half = rd_half_next;
+            rd_start = now_ps();
+          end
           rd_clk = 1'b1;
           #(to_ns(rd_half));
           rd_clk = 1'b0;
@@ -738,6 +848,8 @@ module readout_router_tb;
     else state = STATION_RUN;
     for (int s = 0; s < STATIONS; s++) model.station_state[s] = state;
 
+    rd_edges_at_core[model.edge_now + 1] = rd_edges;
+    if (gates_armed) plan_core_gates();
     model.core_edge();
 
     for (int w = 0; w < 2; w++) begin
@@ -758,6 +870,9 @@ module readout_router_tb;
     longint due;
     own = (w == 0) ? nbrw_rst_n : nbre_rst_n;
     accepting = own === 1'b1 && nbr_pins_nbr[w][0] === 1'b1 && nbr_pins_nbr[w][1] === 1'b1 && core_pins_nbr[w][1] === 1'b1;
+    nbr_edge_at[w] = now_ps();
+    nbr_need[w] = nbr_taken[w];
+    nbr_taken[w] = accepting && nbr_valid[w] === 1'b1;
     nbr_pins_nbr[w] = {nbr_pins_nbr[w][2:0], own};
     core_pins_nbr[w] = {core_pins_nbr[w][2:0], core_rst_n};
     // The entry is written at the next neighbor edge, and its pointer passes three core flops
@@ -771,6 +886,8 @@ module readout_router_tb;
   // Check the station ports
   always @(posedge rd_clk) begin
     rd_edge_ps = now_ps();
+    rd_edges++;
+    if (gates_armed) plan_read_gates();
     if (core_rst_n !== 1'b1) core_low_rd_edges++;
     else core_low_rd_edges = 0;
     for (int s = 0; s < STATIONS; s++) watch_station(s);
@@ -931,6 +1048,176 @@ module readout_router_tb;
       fail("cfg_ack", "0 in reset", $sformatf("%b", cfg_ack));
   end
 
+  // Watch the regional clock gates
+  bind sg13g2_slgcp_1 gate_probe #(1'b1) u_gate_probe (.clk(GCLK));
+  bind station_queue gate_probe #(1'b0) u_core_probe (.clk(core_clk));
+  bind station_queue gate_probe #(1'b0) u_read_probe (.clk(rd_clk));
+  bind RM_IHPSG13_1P_512x64_c2_bm_bist gate_probe #(1'b0) u_lane_probe (.clk(A_CLK));
+
+
+  // Decide which probes to trust
+  // The sign-off gate-level runs flatten the gate cells into plain logic, so there only the
+  // gates in front of the partitions and map SRAMs can be watched, at those macros' clock pins.
+  function automatic void arm_gates();
+    int cells;
+    string unseen;
+    cells = 0;
+    for (int r = 0; r < REGIONS; r++) cells += cell_probes[r] > 0;
+    if (cells != 0 && cells != REGIONS)
+      fail("clock gate probes", $sformatf("one on each of the %0d gate cells", REGIONS), $sformatf("%0d cells", cells));
+    unseen = "";
+    for (int r = 0; r < REGIONS; r++) begin
+      watched[r] = cell_probes[r] == 1 || (cells == 0 && pin_probes[r] > 0);
+      if (cell_probes[r] > 1) fail($sformatf("clock gate %s", region_name(r)), "one gate cell", $sformatf("%0d", cell_probes[r]));
+      if (cells == 0 && r != REGION_FILTER && r != REGION_REGS && r < REGION_NEIGHBOR && !watched[r])
+        fail($sformatf("clock gate %s", region_name(r)), "a probe on its gate cell or its macro clock pin", "none");
+      if (!watched[r]) unseen = {unseen, " ", region_name(r)};
+    end
+    if (stray_probes > 0) note($sformatf("%0d gate cells outside the regions are not watched", stray_probes));
+    if (cells == 0) note({"gate cells not found, gates watched at the partition and map SRAM clock pins; not watched:", unseen});
+    else note("every clock gate watched at its cell");
+    core_need = '{default: 1'b0};
+    rd_need = '{default: 1'b0};
+    nbr_need = '{1'b0, 1'b0};
+    nbr_taken = '{1'b0, 1'b0};
+    follow_up = 1'b0;
+    rd_released_edges = 0;
+    gates_armed = 1'b1;
+  endfunction
+
+  // Count required copies held for a station, up to a limit
+  function automatic int held_copies(int s, int limit);
+    int total;
+    total = 0;
+    for (int c = 0; c < CHAMBERS; c++)
+      for (int l = 0; l < LANES; l++)
+        foreach (model.expected[s][c][l][i]) begin
+          total += model.expected[s][c][l][i].kind == COPY_REQUIRED;
+          if (total >= limit) return total;
+        end
+    return total;
+  endfunction
+
+  // Find the oldest required copy of a chamber and lane
+  function automatic copy_c oldest_copy(int s, int c, int l);
+    foreach (model.expected[s][c][l][i])
+      if (model.expected[s][c][l][i].kind == COPY_REQUIRED) return model.expected[s][c][l][i];
+    return null;
+  endfunction
+
+  // Find the core gates that the coming edge needs
+  // Called before the model steps, so the model still holds the state in front of edge n.
+  function automatic void plan_core_gates();
+    longint n;
+    bit decided;
+    bit heads;
+    n = model.edge_now + 1;
+    core_edge_at = now_ps();
+    core_need = '{default: 1'b0};
+
+    // Lanes carry a candidate for three edges after sampling
+    decided = 1'b0;
+    foreach (model.pipeline[i]) begin
+      if (model.pipeline[i].optional) continue;
+      if (model.pipeline[i].sample_edge < n && n <= model.pipeline[i].sample_edge + 3)
+        core_need[REGION_LANE + model.pipeline[i].lane] = 1'b1;
+      if (model.pipeline[i].sample_edge + 3 == n) decided = 1'b1;
+    end
+
+    // Filter: decisions, lane FIFO heads, the edge after either, and every edge a key lives
+    heads = 1'b0;
+    for (int l = 0; l < LANES; l++) heads |= model.lane_fifo[l].size() > 0;
+    core_need[REGION_FILTER] = decided || heads || follow_up;
+    follow_up = decided || heads;
+    if (!history_settling)
+      foreach (model.history[i])
+        if (n - model.history[i].push_edge >= 1 && n - model.history[i].push_edge < HISTORY_LIFETIME)
+          core_need[REGION_FILTER] = 1'b1;
+
+    // Stations: a staging write, staged copies, or a copy that is still in a queue
+    // A partition and its port slice hold at most four copies already read, two each.
+    foreach (model.granted[i])
+      if (model.granted[i].grant_edge == n - 1 && model.granted[i].kind == COPY_REQUIRED)
+        core_need[REGION_STATION + model.granted[i].station] = 1'b1;
+    for (int s = 0; s < STATIONS; s++) begin
+      for (int c = 0; c < CHAMBERS; c++)
+        foreach (model.staging[s][c][i])
+          if (model.staging[s][c][i].kind == COPY_REQUIRED) begin
+            core_need[REGION_STATION + s] = 1'b1;
+            break;
+          end
+      if (!core_need[REGION_STATION + s] && held_copies(s, 5) > 4) core_need[REGION_STATION + s] = 1'b1;
+    end
+  endfunction
+
+  // Find the read gates that this edge needs
+  // The port slice holds what the port offers. A queued copy needs the gate from the fourth
+  // edge after its staging write, once the read side is out of reset and its gate past the
+  // edge that it skips after the release.
+  function automatic void plan_read_gates();
+    rd_released_edges = (rd_rst_n === 1'b1 && core_rst_n === 1'b1) ? rd_released_edges + 1 : 0;
+    for (int s = 0; s < STATIONS; s++) begin
+      rd_need[s] = st_valid[s] === 1'b1;
+      if (rd_released_edges < 5) continue;
+      for (int c = 0; c < CHAMBERS; c++)
+        for (int l = 0; l < LANES; l++) begin
+          copy_c copy;
+          copy = oldest_copy(s, c, l);
+          if (copy != null && copy.stage_edge >= 0 && rd_edges_at_core.exists(copy.stage_edge) &&
+              rd_edges - rd_edges_at_core[copy.stage_edge] >= 4) rd_need[s] = 1'b1;
+        end
+    end
+  endfunction
+
+  function automatic void gate_closed(int r, string when);
+    fail($sformatf("clock gate %s", region_name(r)), $sformatf("open at %s, its region has work", when), "closed");
+  endfunction
+
+  // Check each gate half a cycle after the edge
+  always @(negedge core_clk) begin
+    if (gates_armed)
+      for (int r = 0; r < REGION_READ; r++)
+        if (watched[r] && core_need[r] && pulse_ps[r] != core_edge_at) gate_closed(r, $sformatf("core edge %0d", model.edge_now));
+  end
+
+  always @(negedge rd_clk) begin
+    if (gates_armed)
+      for (int s = 0; s < STATIONS; s++)
+        if (watched[REGION_READ + s] && rd_need[s] && pulse_ps[REGION_READ + s] != rd_edge_ps)
+          gate_closed(REGION_READ + s, $sformatf("rd_clk edge at %0d ps", rd_edge_ps));
+  end
+
+  always @(negedge nbrw_clk) check_neighbor_gate(0);
+  always @(negedge nbre_clk) check_neighbor_gate(1);
+
+  function automatic void check_neighbor_gate(int w);
+    if (gates_armed && watched[REGION_NEIGHBOR + w] && nbr_need[w] && pulse_ps[REGION_NEIGHBOR + w] != nbr_edge_at[w])
+      gate_closed(REGION_NEIGHBOR + w, $sformatf("neighbor edge at %0d ps", nbr_edge_at[w]));
+  endfunction
+
+  // Wait until the last key has expired
+  task automatic wait_last_key(string where, output longint counts [REGIONS], output longint closed_from);
+    longint last_push;
+    last_push = -1;
+    foreach (model.history[i]) if (model.history[i].push_edge > last_push) last_push = model.history[i].push_edge;
+    if (last_push < 0 || model.edge_now > last_push + HISTORY_LIFETIME)
+      fail($sformatf("model check: idle (%s)", where), "a push within the last 256 edges",
+           $sformatf("last push at %0d, now %0d", last_push, model.edge_now));
+    while (model.edge_now < last_push + HISTORY_LIFETIME) @(negedge core_clk);
+    counts = pulses;
+    closed_from = model.edge_now + 1;
+  endtask
+
+  // Check that every gate stayed closed while idle
+  function automatic void expect_gates_closed(string where, longint counts [REGIONS], longint closed_from);
+    for (int r = 0; r < REGIONS; r++)
+      if (watched[r] && pulses[r] != counts[r])
+        fail($sformatf("clock gate %s (%s)", region_name(r), where),
+             $sformatf("closed from core edge %0d, 256 after the last push, to edge %0d", closed_from, model.edge_now),
+             $sformatf("%0d pulses", pulses[r] - counts[r]));
+    note($sformatf("every watched gate closed from core edge %0d to %0d (%s)", closed_from, model.edge_now, where));
+  endfunction
+
   always @(negedge rd_rst_n) begin
     if (checks_armed) for (int s = 0; s < STATIONS; s++) model.flush_station(s);
   end
@@ -975,6 +1262,7 @@ module readout_router_tb;
     cfg_rst_n = 1'b1;
     wait_core(10);
     note("out of reset");
+    arm_gates();
   endtask
 
   task automatic set_ready(bit value);
@@ -1272,6 +1560,9 @@ module readout_router_tb;
     int list [$];
     logic [39:0] repeat_cand;
     longint count_start [STATIONS];
+    longint idle_from;
+    longint pulses_before [REGIONS];
+    longint closed_from;
     void'(indices_from(MAP_MIXED, 10, list));
     list.push_back(MAP_OWNER_WEST);
     list.push_back(MAP_NO_STATION);
@@ -1289,14 +1580,20 @@ module readout_router_tb;
     wait_core(20);
     check_status(4'h0, 1'b1, "just after traffic");
     wait_drained("traffic");
-    check_counters("after traffic");
 
+    // Push one last key with the queues empty, and keep the register port quiet until the idle window has been checked
+    plan_track(0, plain_cand(MAP_MIXED + 3, 4'hF));
+    wait_drained("last key");
     note("idle");
     for (int s = 0; s < STATIONS; s++) count_start[s] = transfers[s];
-    wait_core(HISTORY_LIFETIME + 40);
+    idle_from = model.edge_now;
+    wait_last_key("idle", pulses_before, closed_from);
+    wait_core(HISTORY_LIFETIME + 40 - int'(model.edge_now - idle_from));
     $display("FIGURE idle_start_ns %0d", now_ps() / 1000);
     wait_core(2 * HISTORY_LIFETIME);
     $display("FIGURE idle_end_ns %0d", now_ps() / 1000);
+    expect_gates_closed("idle", pulses_before, closed_from);
+    check_counters("after traffic");
     check_status(4'h0, 1'b1, "idle");
     if (model.history_live()) fail("model check: history", "expired", "live");
     for (int s = 0; s < STATIONS; s++)
@@ -1402,6 +1699,7 @@ module readout_router_tb;
     void'(indices_from(MAP_SINGLE, 8, list));
     void'(indices_from(MAP_MIXED, 6, list));
     load_map(list);
+    map_write(MAP_SPARE, make_word(32'hDFDF_DFDF, 5, 25, 2, 12, 0, 0));
     set_run(1'b1);
     use_indices('{MAP_MIXED, MAP_MIXED + 1, MAP_MIXED + 2, MAP_MIXED + 3, MAP_MIXED + 4, MAP_MIXED + 5});
 
@@ -1450,6 +1748,63 @@ module readout_router_tb;
     wait_core(20);
     check_chamber_order("after read reset");
     check_counters("chamber order");
+
+    first_read_after_reset();
+  endtask
+
+  // Time the first read after a read reset
+  // With rd_clk at 200 ns the core side queues copies long before the read side leaves reset,
+  // so every port must first offer one exactly after the ninth rd_clk edge. Chamber 5 has been
+  // read 128 times before the reset and gets its first copies after the release, which must
+  // all be queued.
+  task automatic first_read_after_reset();
+    localparam int FIRST_READ_EDGE = 9;
+    longint fall;
+    longint rise;
+    longint base;
+    longint anchor;
+    int first [STATIONS];
+    int edge_count;
+
+    note("chamber 5 read 128 times");
+    for (int k = 0; k < QUEUE_ENTRIES - 2; k++) plan_track(0, plain_cand(MAP_SINGLE + 5, 4'hF));
+    wait_drained("chamber 5 loaded");
+
+    note("read reset with rd_clk at 200 ns");
+    fall = clear_time(now_ps() + 1);
+    wait_until_ps(fall);
+    set_pin("rd_rst_n", 1'b0);
+    rd_half_next = 100_000;
+    wait_until_ps(fall + 1_000_000);
+
+    // Offer copies to every chamber but 5 across the core side's release
+    @(negedge core_clk);
+    anchor = now_ps() + 8 * 2 * core_half;
+    for (int k = 0; k < 8; k++) plan_track(0, plain_cand(MAP_SPARE, 4'hF));
+    rise = clear_time(anchor);
+    wait_until_ps(rise);
+    set_pin("rd_rst_n", 1'b1);
+    base = rd_edges;
+
+    // Watch each port after every rd_clk edge, and send chamber 5 its copies after the third
+    first = '{default: -1};
+    do begin
+      @(negedge rd_clk);
+      edge_count = int'(rd_edges - base);
+      for (int s = 0; s < STATIONS; s++) if (first[s] < 0 && st_valid[s] === 1'b1) first[s] = edge_count;
+      if (edge_count == 3) for (int k = 0; k < STAGE_DEPTH + 2; k++) plan_track(0, plain_cand(MAP_SINGLE + 5, 4'hF));
+    end while (edge_count < FIRST_READ_EDGE + 3);
+    for (int s = 0; s < STATIONS; s++) begin
+      if (first[s] != FIRST_READ_EDGE)
+        fail($sformatf("st%0d_valid after a read reset", s), $sformatf("1 first after rd_clk edge %0d", FIRST_READ_EDGE),
+             first[s] < 0 ? "still 0" : $sformatf("1 after edge %0d", first[s]));
+    end
+    note($sformatf("first offers after rd_clk edges %0d %0d %0d %0d", first[0], first[1], first[2], first[3]));
+
+    wait_drained("slow read clock", 60000);
+    check_counters("first read after a read reset");
+    rd_half_next = 6238;
+    wait_core(40);
   endtask
 
   // Reset each neighbor alone
@@ -1586,6 +1941,49 @@ module readout_router_tb;
     traffic(1'b0);
     wait_drained("register port reset");
     check_counters("register port reset");
+    test_mode_reset();
+  endtask
+
+  // Reset the register port with test_mode at 1
+  // The pin then drives the reset directly, so a read held through the reset must be
+  // acknowledged exactly two cfg_clk edges earlier than in the functional mode.
+  task automatic test_mode_reset();
+    longint fall;
+    longint rise;
+    int edges [2];
+    for (int mode = 0; mode < 2; mode++) begin
+      note($sformatf("register port reset with test_mode %0d and scan_en 0", mode));
+      @(negedge cfg_clk);
+      test_mode = mode;
+      @(negedge cfg_clk);
+      fall = clear_time(now_ps() + 3_001);
+      wait_until_ps(fall);
+      set_pin("cfg_rst_n", 1'b0);
+      cfg_we = 1'b0;
+      cfg_addr = REG_CTRL;
+      cfg_wdata = 32'h0;
+      cfg_req = 1'b1;
+      rise = clear_time(fall + 250_000);
+      wait_until_ps(rise);
+      set_pin("cfg_rst_n", 1'b1);
+      edges[mode] = 0;
+      do begin
+        @(posedge cfg_clk);
+        edges[mode]++;
+      end while (cfg_ack !== 1'b1 && edges[mode] < 64);
+      if (cfg_ack !== 1'b1 || cfg_rdata !== {31'h0, model.run})
+        fail($sformatf("cfg_ack/cfg_rdata after a reset with test_mode %0d", mode), $sformatf("1/0x%08h for CTRL", model.run),
+             $sformatf("%b/0x%08h", cfg_ack, cfg_rdata));
+      @(negedge cfg_clk);
+      cfg_req = 1'b0;
+      do @(posedge cfg_clk); while (cfg_ack !== 1'b0);
+      wait_core(20);
+      test_mode = 1'b0;
+    end
+    note($sformatf("read acknowledged at cfg_clk edge %0d in the functional mode, %0d with test_mode 1", edges[0], edges[1]));
+    if (edges[1] != edges[0] - 2)
+      fail("cfg_ack with test_mode 1", $sformatf("at edge %0d, two before the functional mode", edges[0] - 2), $sformatf("at edge %0d", edges[1]));
+    reg_expect(REG_ID, ID_VALUE, "ID after the test-mode reset");
   endtask
 
   // Fill the FIFOs and queues
@@ -2279,6 +2677,8 @@ module readout_router_tb;
     order_on = 1'b0;
     core_low_rd_edges = 0;
     core_low_cfg_edges = 0;
+    rd_edges = 0;
+    history_settling = 1'b0;
     rd_fall_ps = -1;
     cfg_fall_ps = -1;
     rd_edge_ps = -1;
