@@ -204,7 +204,7 @@ include tb/unit/unit.mk
 include ci.mk
 
 # Hand-off views of both levels
-.PHONY: handoff signoff
+.PHONY: handoff signoff release
 handoff: final-station_queue final-readout_router $(TOP_VIEWS)
 	@echo "handoff: views of both levels are in $(STATION) and $(TOP)"
 
@@ -212,7 +212,7 @@ handoff: final-station_queue final-readout_router $(TOP_VIEWS)
 #
 # Pass SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv, or --release for the
 # release bars.
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
@@ -221,3 +221,8 @@ signoff: handoff
 	$(MAKE) flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
 		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
 		unit-clock-control idle-power cell-count compare-views
+
+# Apply the release bars at both levels on the build that make signoff left
+release:
+	$(SIGNOFF) run signoff/station_queue.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/station_queue
+	$(SIGNOFF) run signoff/readout_router.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/readout_router
