@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, and R3 by the unit testbench of the clock control. The specification carries every fix, and each row names the testbench run or project script that covers it.
+Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, R3 by the unit testbench of the clock control, and R4 to R10 by a reading of the landed design, its tests and its documents. The specification carries every fix, and each row names the testbench run or project script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,38 @@ Before design work the specification was checked against the requirements by wor
      - minor
      - Each read and neighbor gate takes its reset term from a release flop of its own on its free-running clock, as the core gates do, so it stays open for the edge after the release.
      - The unit testbench of the clock control counts each gate's pulses around the power-up reset and each domain's reset alone. It failed 18 of 1,686 checks, all on these six gates, before the fix.
+   * - R4
+     - No test looked at clock activity, although the specification rules it. A read gate's enable stuck at 1, a partition's ``busy`` stuck at 1 and its ``rd_busy`` inverted all kept gates open through every idle window and passed every run. No bound was given for the first read after a read-side reset, so synchronizer faults that moved it passed too.
+     - moderate
+     - The testbench watches each regional gate's clock. In every run each gate must pulse on every edge on which its region takes, holds or moves data, and in the ``idle`` run no gate may pulse from 257 core edges after the last push to the end of the window. The interface gives the first read after a read-side reset (section "Station queues"), and the specification says why the crossbar's term stays in the filter gate's enable although it never opens that gate alone.
+     - Every run of the testbench. ``reset_rd`` checks the first read at exactly edge 9 with ``rd_clk`` slowed. The mutation check of the release run at both levels.
+   * - R5
+     - Coverage missed the spare refill of the queue reader's output buffer and the test-mode branch of the reset synchronizer.
+     - minor
+     - The ``reset_cfg`` run holds a register read through a register-port reset with ``test_mode`` at 0 and then at 1, and the acknowledge must come two ``cfg_clk`` edges earlier in test mode. No input can reach the spare refill, because a read is issued only when its word has room, so the spare and a read in flight are never both present. It is excluded in the sign-off configuration of both levels with that reason.
+     - ``reset_cfg``, and the coverage check of the release run at both levels.
+   * - R6
+     - The hand-off gave the insertion delay and skew inside a partition only for ``core_clk`` and gave no SRAM clock-pin latency, although the trunk must match the twelve SRAMs with the registers around them.
+     - minor
+     - The flat clock insertion measurement judges every SRAM clock pin against its domain's register leaves, and the integration notes list both clocks of each partition instance and all twenty SRAM clock pins, slow and fast.
+     - ``make clock-insertion-readout_router`` at both corners, and ``clock-insertion-sram-cases``, which fails on an SRAM clocked 2 ns after a register.
+   * - R7
+     - The integration notes still said that the block was not signed off while the README said that both levels passed.
+     - minor
+     - The integration notes are written as the guide for chip integration, and every figure in them, in the README and in the run records names one run and commit.
+     - The release run records in ``runs/``.
+   * - R8
+     - The top's layout picture was mostly TopMetal2 supply straps, so the spine, the map SRAMs and the partition column could not be seen.
+     - minor
+     - The picture leaves out the supply wires and pins of both levels and, at the top, the signal wires.
+     - ``make pictures``.
+   * - R9
+     - The README gave synthesized cell counts of each level but not the whole block's placed count against the planned 77,000 placed cells and 12 SRAMs.
+     - minor
+     - A script counts the placed cells of the top and of each partition instance, with and without buffers, delay cells and ties, and the SRAMs.
+     - ``make cell-count``, and ``cell-count-cases``, which fails on a top with two map SRAMs missing.
+   * - R10
+     - Fast-corner hold is +0.059 ns at the top and +0.052 ns flat, and the records did not say which paths are that close or what margin the flow repairs to.
+     - minor
+     - No change, because no run is negative. The run record names every endpoint under +0.1 ns and the repair margins (0.05 ns, 0.1 ns into the SRAMs).
+     - The release run record.

@@ -249,6 +249,35 @@ Only the lane input registers, the neighbor link input registers, the station po
 
 Each station's staging-full drop counter runs on that station's core gate, beside the partition. A counter always runs on the gated clock of the region whose drops it counts, so that no drop pulse has to open another gate. Spine leaves are balanced to the partitions' leaves, and the four map SRAM clock pins and the eight queue SRAM ``A_CLK`` pins are balanced with them. The two trees share each partition.
 
+Trunk plan
+~~~~~~~~~~
+
+Each gate stands where its region's leaves begin, so that its own tree is short and the trunk alone sets its latency. The ``core_clk`` trunk is a line of ``sg13g2_buf_8`` cells on the spine's trunk column (x = 372 um): a port buffer at the pin, the root at the pin's height, one repeater and a branch buffer each way, and a final split north and south of each branch. A stage of about 600 um of Metal4 or Metal5 with one ``sg13g2_buf_8`` takes about 0.22 ns at the slow corner, so the farthest gates (lanes 2 and 3, about 1,800 um from the root) are five cells and about 1.1 ns from the pin, which the 1.2 ns of the budget covers. The ``rd_clk`` trunk is the same line in the east channel (x = 1,653 um), with its port buffer at the east pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Position (x, y in um)
+     - Beside
+   * - ``u_gate_station0`` to ``u_gate_station3``
+     - 525.6, at 3,859, 2,759, 1,659 and 556
+     - each partition's ``core_clk`` port
+   * - ``u_gate_lane0`` to ``u_gate_lane3``
+     - 217.0, at 3,171, 1,221, 3,995 and 397
+     - each map SRAM's clock pin, east of the SRAM
+   * - ``u_gate_filter``, ``u_gate_regs``
+     - 279.8, at 2,208 and 2,192
+     - the trunk root, in the middle of the spine
+   * - ``u_gate_rd0`` to ``u_gate_rd3``
+     - 1,650.7, at 3,935, 2,831, 1,731 and 631
+     - each port slice and partition ``rd_clk`` port, in the east channel
+   * - ``u_gate_nbrw``, ``u_gate_nbre``
+     - 217.0, at 3,886 and 518
+     - each neighbor clock pin
+
+The gates are placed by the flow at these positions, so the plan and the built block agree on them. The early gates leave the enables the time that the section below derives from the planned latencies. Once the tree is built, the measured gate latencies and leaf arrivals take their place, and the integration notes list them.
+
 Gate enables
 ~~~~~~~~~~~~
 
@@ -274,7 +303,7 @@ Each source reaches the gate as one flop, whose input is the OR of the next stat
    * - Neighbor gate
      - a valid candidate at the neighbor link's input register
 
-The core gate of a partition stays open while any of its queues holds data, so the partition's core-side pointer synchronizers always see the reads. The filter gate stays open while any history entry is live, so that entries age and expire on time after the traffic stops. Override bits reach the ``rd_clk`` and neighbor gates through synchronizers on those free-running clocks.
+The core gate of a partition stays open while any of its queues holds data, so the partition's core-side pointer synchronizers always see the reads. The filter gate stays open while any history entry is live, so that entries age and expire on time after the traffic stops. The crossbar's term (a lane FIFO not empty or a station output register loaded) never opens the filter gate alone in operation. Every push leaves a live key that holds the gate open for 256 cycles, and a lane FIFO entry leaves within 17 cycles, since no station holds back the crossbar. The history is cleared early only when ``RUN`` rises, which comes at least a whole register access (about 30 core cycles) after ``RUN`` fell, and no push is made later than 3 cycles after that fall. The term is kept so that the filter gate does not rest on the history lifetime or on the register port's timing. Override bits reach the ``rd_clk`` and neighbor gates through synchronizers on those free-running clocks.
 
 Latency budgets
 ~~~~~~~~~~~~~~~
