@@ -105,8 +105,8 @@ Before design work the specification was checked against the requirements by wor
    * - R4
      - No test looked at clock activity, although the specification rules it. A read gate's enable stuck at 1, a partition's ``busy`` stuck at 1 and its ``rd_busy`` inverted all kept gates open through every idle window and passed every run. No bound was given for the first read after a read-side reset, so synchronizer faults that moved it passed too.
      - moderate
-     - The testbench watches each regional gate's clock. In every run each gate must pulse on every edge on which its region takes, holds or moves data, and in the ``idle`` run no gate may pulse from 257 core edges after the last push to the end of the window. The interface gives the first read after a read-side reset (section "Station queues"), and the specification says why the crossbar's term stays in the filter gate's enable although it never opens that gate alone.
-     - Every run of the testbench. ``reset_rd`` checks the first read at exactly edge 9 with ``rd_clk`` slowed. The mutation check of the release run at both levels.
+     - The gate activity bench, which is the testbench with a probe on every regional gate (``tb/gate_probes.sv``), watches each gate's clock. In every run each gate must pulse on every edge on which its region takes, holds or moves data, and in the ``idle`` run no gate may pulse from 257 core edges after the last push to the end of the window. The sign-off bench may not reach inside the design, so it carries no probes, and the gate activity bench is a second bench of the sign-off configuration whose runs count for coverage and mutants except at a release. The interface gives the first read after a read-side reset (section "Station queues"), and the specification says why the crossbar's term stays in the filter gate's enable although it never opens that gate alone.
+     - ``make gate-activity`` and ``gate-activity-cases``, which fails on a partition whose ``busy`` is stuck at 1. ``reset_rd`` checks the first read at exactly edge 9 with ``rd_clk`` slowed. The mutation check of ``make signoff`` at both levels.
    * - R5
      - Coverage missed the spare refill of the queue reader's output buffer and the test-mode branch of the reset synchronizer.
      - minor

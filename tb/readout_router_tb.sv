@@ -1,8 +1,9 @@
 // Readout router testbench
 
 // Collect the gated clock pulses of every region
-// A probe sits on every clock gate cell and, for the netlists where the cells are flattened away,
-// on the clock pins of the partitions and map SRAMs behind the gates.
+// In the gate activity bench a probe sits on every clock gate cell and, for the netlists where the
+// cells are flattened away, on the clock pins of the partitions and map SRAMs behind the gates.
+// The sign-off bench has no probes and leaves these checks out.
 package gate_watch_pkg;
 
   localparam int REGIONS = 16;
@@ -48,28 +49,6 @@ package gate_watch_pkg;
   endfunction
 
 endpackage
-
-module gate_probe #(parameter bit ON_CELL = 1'b1) (input wire clk);
-
-  timeunit 1ns;
-  timeprecision 1ps;
-
-  import gate_watch_pkg::*;
-
-  int  region;
-  real now;
-
-  initial register($sformatf("%m"), ON_CELL, region);
-
-  always @(posedge clk) begin
-    if (region >= 0 && (ON_CELL || cell_probes[region] == 0)) begin
-      now = $realtime;
-      pulse_ps[region] = longint'($floor(now * 1000.0 + 0.5));
-      pulses[region]++;
-    end
-  end
-
-endmodule
 
 module readout_router_tb;
 
@@ -1048,12 +1027,6 @@ module readout_router_tb;
       fail("cfg_ack", "0 in reset", $sformatf("%b", cfg_ack));
   end
 
-  // Watch the regional clock gates
-  bind sg13g2_slgcp_1 gate_probe #(1'b1) u_gate_probe (.clk(GCLK));
-  bind station_queue gate_probe #(1'b0) u_core_probe (.clk(core_clk));
-  bind station_queue gate_probe #(1'b0) u_read_probe (.clk(rd_clk));
-  bind RM_IHPSG13_1P_512x64_c2_bm_bist gate_probe #(1'b0) u_lane_probe (.clk(A_CLK));
-
 
   // Decide which probes to trust
   // The sign-off gate-level runs flatten the gate cells into plain logic, so there only the
@@ -1061,8 +1034,19 @@ module readout_router_tb;
   function automatic void arm_gates();
     int cells;
     string unseen;
+    int pins;
     cells = 0;
+    pins = 0;
     for (int r = 0; r < REGIONS; r++) cells += cell_probes[r] > 0;
+    for (int r = 0; r < REGIONS; r++) pins += pin_probes[r] > 0;
+
+    // Leave the gate checks out of a bench built without probes
+    if (cells == 0 && pins == 0 && stray_probes == 0) begin
+      if ($test$plusargs("gate_checks")) fail("clock gate probes", "built in for +gate_checks", "none");
+      else note("gate activity not checked: this bench has no gate probes");
+      gates_armed = 1'b0;
+      return;
+    end
     if (cells != 0 && cells != REGIONS)
       fail("clock gate probes", $sformatf("one on each of the %0d gate cells", REGIONS), $sformatf("%0d cells", cells));
     unseen = "";
@@ -1210,6 +1194,10 @@ module readout_router_tb;
 
   // Check that every gate stayed closed while idle
   function automatic void expect_gates_closed(string where, longint counts [REGIONS], longint closed_from);
+    if (!gates_armed) begin
+      note($sformatf("gates while idle not checked: no gate probes (%s)", where));
+      return;
+    end
     for (int r = 0; r < REGIONS; r++)
       if (watched[r] && pulses[r] != counts[r])
         fail($sformatf("clock gate %s (%s)", region_name(r), where),

@@ -13,8 +13,9 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # Collect the sources, package first
-sources=("$root/rtl/router_pkg.sv")
-for file in "$root"/rtl/*.sv; do
+rtl=${TB_RTL:-$root/rtl}
+sources=("$rtl/router_pkg.sv")
+for file in "$rtl"/*.sv; do
   [ "$(basename "$file")" = router_pkg.sv ] || sources+=("$file")
 done
 sources+=(
@@ -26,6 +27,13 @@ sources+=(
   "$root/tb/router_model.sv"
   "$root/tb/readout_router_tb.sv"
 )
+
+# Build the gate probes in for the gate activity bench
+run_args=()
+if [ "${GATE_PROBES:-0}" = 1 ]; then
+  sources+=("$root/tb/gate_probes.sv")
+  run_args+=("+gate_checks")
+fi
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "tb: missing $file"; exit 1; }
 done
@@ -48,7 +56,7 @@ cd "$root"
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s%N)
-  timeout 300 "$build/Vreadout_router_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 300 "$build/Vreadout_router_tb" "+test=$run" "${run_args[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   elapsed=$(( ($(date +%s%N) - start) / 10000000 ))
   seconds=$(printf "%d.%02d" $((elapsed / 100)) $((elapsed % 100)))

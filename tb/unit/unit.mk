@@ -36,3 +36,26 @@ unit-clock-control-cases:
 	@mkdir -p $(UNIT)
 	@printf '%s\n' $(call clock_control_files,$(CLOCK_CONTROL_CASE)) > $(UNIT)/clock_control_hold_on_enable.f
 	$(expect_failure)
+
+# Gate activity bench
+#
+# The top's testbench with a probe on every regional clock gate, run on the RTL. The sign-off
+# bench may not reach inside the design, so the probes are built only into this bench.
+GATE_BENCH := $(BUILD)/tb/gates
+
+.PHONY: gate-activity gate-activity-cases
+gate-activity:
+	@GATE_PROBES=1 TB_BUILD=$(GATE_BENCH) tb/run.sh
+	@echo "$@: PASS"
+
+# The idle run must fail on a copy of the RTL whose partition reports busy at every edge
+GATE_CASE := $(BUILD)/tb/gates_busy_stuck
+gate-activity-cases: CASE_COMMAND = GATE_PROBES=1 TB_BUILD=$(GATE_CASE)/build TB_RTL=$(GATE_CASE)/rtl tb/run.sh idle
+gate-activity-cases: CASE_REPORT = $(GATE_CASE)/run.log
+gate-activity-cases: CASE_EXPECTED = clock gate station0 (idle)
+gate-activity-cases: CASE_INPUT = a partition whose busy is stuck at 1
+gate-activity-cases:
+	@rm -rf $(GATE_CASE) && mkdir -p $(GATE_CASE)/rtl && cp rtl/*.sv $(GATE_CASE)/rtl/
+	@sed -i 's/busy <= in_valid || (|stage_not_empty) || (|ram_write) || (|queued);/busy <= 1'"'"'b1;/' $(GATE_CASE)/rtl/station_queue.sv
+	@grep -q "busy <= 1'b1;" $(GATE_CASE)/rtl/station_queue.sv
+	$(expect_failure)
