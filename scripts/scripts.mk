@@ -204,14 +204,14 @@ $(PICTURE_PARTITION_LEF): $(PARTITION_LEF)
 	@mkdir -p $(PICTURES)
 	sed '/^  PIN VDD/,/^  END VDD/d; /^  PIN VSS/,/^  END VSS/d' $< > $@
 
-# Draw the partition with its wires, and the top with cells, macros and pins alone
+# Draw both levels without their supply straps, small enough for the README
 doc/images/station_queue.png: $(STATION)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
 	$(call picture_command,$<,,$@,400,on)
 
 doc/images/readout_router.png: $(TOP)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) $(PICTURE_PARTITION_LEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
-	$(call picture_command,$<,$(PICTURE_PARTITION_LEF),$@,300,off)
+	$(call picture_command,$<,$(PICTURE_PARTITION_LEF),$@,300,on)
 
 # Idle standard-cell power as a share of full load
 #
