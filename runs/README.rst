@@ -126,8 +126,48 @@ Each row is a run of the flow or of the sign-off command that decided something.
      - 9 edges, adjusted capacity only
      - 0
      - 558,425
+   * - r15
+     - 91ce59e
+     - both
+     - clean checkout, ``make signoff``, PASS at both levels
+     - +0.395
+     - 0
+     - +0.059
+     - 9 edges, adjusted capacity only
+     - 0
+     - 558,425
+   * - r16
+     - d322ef0
+     - partition
+     - clean checkout, ``make signoff``: design check failed
+     - +0.324
+     - 0
+     - +0.077
+     - 0
+     - not reached
+     - 403,337
+   * - r17
+     - 30f9ed2
+     - both
+     - clean checkout, ``make signoff``, SIGNOFF PASS at both levels, every own check PASS
+     - +0.395
+     - 0
+     - +0.059
+     - 9 edges, adjusted capacity only
+     - 0
+     - 558,425
+   * - r18
+     - 30f9ed2
+     - both
+     - ``--release`` on the build of r17, SIGNOFF PASS at both levels
+     - +0.395
+     - 0
+     - +0.059
+     - 9 edges, adjusted capacity only
+     - 0
+     - 558,425
 
 Records
 -------
 
-A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) and *release flops for the read and neighbor gates* (r13) and *the top signed off* (r14). runs/signoff.csv holds the figures that the sign-off command recorded.
+A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) *release flops for the read and neighbor gates* (r13), *the top signed off* (r14), *one make signoff from a clean checkout* (r15), *the sign-off bench reached inside the design* (r16), *release candidate signed off* (r17) and *release 1.0* (r18). runs/signoff.csv holds the figures that the sign-off command recorded.

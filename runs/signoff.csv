@@ -1,7 +1,7 @@
 name,figure,value
 readout_router,bench_drain_pct,100
-readout_router,bench_idle_end_ns,40253
-readout_router,bench_idle_start_ns,35995
+readout_router,bench_idle_end_ns,32902
+readout_router,bench_idle_start_ns,28644
 readout_router,bench_latency_cycles,9
 readout_router,bench_load_end_ns,52978
 readout_router,bench_load_start_ns,15550
@@ -19,8 +19,8 @@ readout_router,synth_cells,21076
 readout_router,timed_endpoints,24964
 readout_router,wire_length_um,2.91863e+06
 station_queue,bench_drain_pct,100
-station_queue,bench_idle_end_ns,40253
-station_queue,bench_idle_start_ns,35995
+station_queue,bench_idle_end_ns,32902
+station_queue,bench_idle_start_ns,28644
 station_queue,bench_latency_cycles,9
 station_queue,bench_load_end_ns,52978
 station_queue,bench_load_start_ns,15550

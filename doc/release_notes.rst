@@ -1,0 +1,78 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of the readout request router is the block at commit 30f9ed2: the RTL, the testbench, the constraints, the layout flow of both levels and the project's own checks, from which ``make`` rebuilds every view. It is handed to chip integration as one hard macro, ``readout_router``, with four instances of the hardened ``station_queue`` partition inside.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, with ``STAGE_DEPTH`` 12
+     - ``rtl/``
+   * - Testbench, twelve runs, and the unit testbench of the clock control
+     - ``tb/``
+   * - Constraints of both levels and of their timing views
+     - ``constraints/``
+   * - Layout flow of both levels
+     - ``flow/``, with the tool calls in ``tools/``
+   * - Sign-off configurations and locked limits
+     - ``signoff/``
+   * - Own checks and measurements
+     - ``scripts/``, with their failing cases in ``tests/cases``
+   * - Specification, interface, design review, integration notes
+     - ``doc/``
+   * - Run records
+     - ``runs/``
+
+``make handoff`` builds the views that chip integration needs: the block's GDS, netlist, parasitics, abstract LEF and Liberty views at the slow, typical and fast corners, and the same for the partition. The integration notes describe them.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it was
+     - Verdict
+   * - r17
+     - ``make signoff`` from a clean checkout of 30f9ed2 with an empty ``build/``: both levels rebuilt from RTL, the sign-off command at both levels with ``--record``, and every own check
+     - SIGNOFF PASS at both levels, every own check PASS
+   * - r18
+     - the sign-off command with ``--release`` at both levels, on the build of r17
+     - SIGNOFF PASS at both levels
+
+Known limits
+~~~~~~~~~~~~
+
+- Metal fill and density. The block is delivered without metal fill, and the sign-off DRC run does not check density. Both are left to the chip.
+- Glitch power. Power comes from a simulation without cell delays, so glitches are left out.
+- IR drop of the chip. Each level's static drop is computed with ideal supplies at its own pins. The chip's drop down to the block's TopMetal2 straps comes on top.
+- Two mutants of the block survive the mutation check. ``u_xbar.busy`` stuck at 0 cannot change the filter gate's enable, because every push keeps that gate open for 256 cycles while a lane FIFO entry leaves within 17 (specification, Gate enables). The register port's request synchronizer without its reset follows a request that is already 0 while the core side is in reset, and the core side always leaves reset first.
+- Two mutants of the partition survive. ``read_pointer_landed`` without its reset still loads the read pointer, which is 0 in reset, and every legal read-side reset spans at least one ``rd_clk`` edge of the running read gate. The last stage of one write-pointer synchronizer without its reset shifts in the 0 of the two reset stages before it, so the first read after a reset stays at edge 9.
+- The gate activity bench, which catches the mutants that only change clock activity, cannot be the sign-off bench, because its probes reach inside the design. Its runs count for the mutation check of ``make signoff`` but not at a release. At the release two mutants that hold the partition's ``busy`` at 1 therefore survive as well, and the block's mutant that holds station 3's read gate open was set aside by the sign-off command's own rule. Each changes only when a gate closes, never a port.
+- Coverage leaves out the spare refill of the queue reader's output buffer, which no input can reach. The exclusion's text also matches two covered lines of the same module, so six points are left out rather than two.
+- The gate activity bench watches all 16 regional gates on the RTL. On the gate-level netlists, where the clock gate cells are flattened, it can watch only the 12 in front of the partitions and map SRAMs, at their clock pins.
+- Fast-corner hold is thin: +0.059 ns by the sign-off command and +0.052 ns flat. The five endpoints under +0.1 ns are scan data pins of the ``rd_clk`` port slices (run r17 record).
+- The block's timing views were compared with flat timing on nine ports, none of whose paths passes through a partition.
+- Cell counts are off the plan and are neither padded nor cut: 97,081 placed cells for the whole block against about 77,000, the partition's 12,981 synthesized cells against 15,500 at the largest staging depth allowed, and the block's own 21,076 against 15,000 under its bar of 30,000.
+- The spine is 540 um wide, not the planned 400 um, because global routing overflowed beside the map SRAMs at 400 um (specification, Floorplan).
+- No test patterns are delivered. Scan shift is simulated through every chain, but no ATPG was run.
+
+Rebuilding
+~~~~~~~~~~
+
+You need the IHP SG13G2 kit in ``$PDK_ROOT``, OpenROAD-flow-scripts in ``$FLOW_HOME``, the team's synthesis, layout, simulation and equivalence tools (``tools/README.rst``), Verilator, KLayout and the sign-off command ``signoff``. From a clean checkout of 30f9ed2, make ``build/`` a link to an empty folder of your choice and run::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+The run takes about 82 minutes on 15 cores. Then apply the release bars at both levels on the same build with ``make release``, which runs the sign-off command with ``--release`` into ``build/release/``.
+
+The layout flow repeats exactly at the pinned thread count, so the rebuilt views equal those of the release.
