@@ -43,7 +43,7 @@ The top was rebuilt from synthesis to GDS at that commit. The partition's netlis
      - 0.488 / 0.353 ns
    * - Regional gates from the block pin, slow
      - 1.05 to 1.22 ns (core), 0.79 to 0.80 ns (read)
-     - 1.07 to 1.23 ns (core), 0.84 to 1.13 ns (read)
+     - 1.06 to 1.23 ns (core), 0.84 to 1.13 ns (read)
    * - Flops behind a regional gate
      - 97.2%
      - 97.2%

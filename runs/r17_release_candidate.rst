@@ -26,7 +26,7 @@ The final DEF of each level has the same checksum as in runs r14 and r15, so the
    * - Clock insertion, flat, slow
      - PASS: ``core_clk`` 3.101 ns, skew 0.488 ns; ``rd_clk`` 2.529 ns, skew 0.353 ns; partitions 0.850 to 0.866 ns (``core_clk``) and 0.430 to 0.448 ns (``rd_clk``) from their ports, skew 0.141 and 0.051 ns; every SRAM clock pin within the skew limit with its domain's register leaves
    * - Trunk latency, slow
-     - PASS: 16 gates within 1.5 ns, 1.059 to 1.227 ns on ``core_clk`` and ``rd_clk``
+     - PASS: 16 gates within 1.5 ns, 1.064 to 1.227 ns on ``core_clk`` and 0.844 to 1.132 ns on ``rd_clk``
    * - Utilization and channels
      - PASS: partition 52.0%, channels 20 um, middle of the spine 43.8%
    * - Scan shift, both levels
