@@ -198,6 +198,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 include scripts/scripts.mk
 include scripts/flat.mk
 include scripts/views.mk
+include scripts/plain_sdc.mk
 include tb/unit/unit.mk
 
 # Continuous integration
@@ -205,8 +206,8 @@ include ci.mk
 
 # Hand-off views of both levels
 .PHONY: handoff signoff release
-handoff: final-station_queue final-readout_router $(TOP_VIEWS)
-	@echo "handoff: views of both levels are in $(STATION) and $(TOP)"
+handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc
+	@echo "handoff: views and plain constraints of both levels are in $(STATION) and $(TOP)"
 
 # Rebuild every level and run the sign-off command and the project's own checks
 #

@@ -3,7 +3,8 @@
 # The checks that every landing must pass, in about 20 minutes: the function checks of the
 # sign-off command at both levels, the partition's flow through scan stitching after global
 # placement with its placed-design rules, equivalence of that netlist with the RTL, the early
-# sign-off run of every level, and the floorplan and scan targets.
+# sign-off run of every level, the floorplan and scan targets, and the routed partition's plain
+# constraints against their source.
 
 SIGNOFF = signoff
 CI := $(BUILD)/ci
@@ -14,7 +15,8 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci: ci-function place-station_queue check-placed-station_queue check-placed-cases \
 	equiv-station_queue ci-early check-floorplan-station_queue check-floorplan-cases \
 	gated-share x-check scan-shift-station_queue scripts-cases flat-cases \
-	unit-clock-control unit-clock-control-cases gate-activity gate-activity-cases
+	unit-clock-control unit-clock-control-cases gate-activity gate-activity-cases \
+	plain-sdc-check-station_queue plain-sdc-check-cases
 	@echo "ci: PASS"
 
 # Run the function checks of both levels

@@ -29,9 +29,9 @@ You build every view from the repository with ``make handoff`` into ``build/``. 
    * - Parasitics
      - ``build/readout_router/final.spef``
      - ``build/station_queue/final.spef``
-   * - Constraints
-     - ``constraints/readout_router.sdc``, ``constraints/readout_router_views.sdc``
-     - ``constraints/station_queue.sdc``, ``constraints/station_queue_views.sdc``
+   * - Constraints, modes ``func`` and ``shift``
+     - ``build/readout_router/readout_router_func.sdc``, ``_shift.sdc``
+     - ``build/station_queue/station_queue_func.sdc``, ``_shift.sdc``
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C). The block's GDS holds the partitions' and the SRAMs' layouts, so you need no other GDS to stream out. The netlist instantiates ``station_queue`` four times and the SRAMs by their kit names.
 
@@ -180,6 +180,15 @@ Views against flat timing
      - 1.160 / 1.160
 
 The comparison covers nine ports. None of their paths passes through a partition, because the station ports are registered in the top's port slices, so the partitions' views inside the block's views are not exercised by it. Both sides use the flow's extraction, not the sign-off command's.
+
+Constraints
+~~~~~~~~~~~
+
+The constraint files in the table are plain SDC, one for each mode, which your timer reads as they stand. ``make handoff`` writes them from the source constraints, ``constraints/readout_router.sdc`` and ``constraints/station_queue.sdc``, read in each mode on the routed database with its parasitics. Every value is resolved to a number, and every exception keeps the comment that stands above it in the source. The first line of each file names its source, its mode and the scripts that wrote it. The source constraints remain the source. They take the mode from Tcl variables and the port budgets' reference from the sign-off command's own Tcl helper, which your timer does not have, so change them and run ``make handoff`` again rather than editing the plain files.
+
+Each port delay counts from the clock's arrival at one register clock pin of the block (``-reference_pin``), the register nearest the mean arrival of its clock at both the slow and the fast corner, so time the block with its netlist and parasitics. A session that loads one corner alone, as the sign-off command's sessions do, picks the register nearest the mean at that corner instead. That register shares another part of the clock tree with each port's register, so the clock reconvergence credit changes as well. Timed that way, the worst slack of a clock differs from the plain files' by up to 0.026 ns (``rd_clk``), and the slack of a single port by up to 0.20 ns.
+
+``make plain-sdc-check`` times each level in each mode at the slow and fast corners, once with the source and once with the plain constraints. It compares the worst setup and hold slack of every path group, input and output, and the count of unconstrained endpoints, and fails on a difference over 1 ps or on a constraint that the timer holds from only one of the two. ``make plain-sdc-check-cases`` shows it failing on a plain file with the output delay of ``busy`` 1 ns later and on one without the bound from ``rd_clk`` to ``core_clk``. On the release 1.0 layout every figure agrees exactly, and no endpoint is unconstrained.
 
 Outline and pins
 ----------------
