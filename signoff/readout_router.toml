@@ -69,11 +69,10 @@ scheme = "qualified"
 from = ["u_cfg_port.result", "u_cfg_port.access_address", "u_cfg_port.access_write", "u_cfg_port.access_write_data"]
 reason = "register-port fields, held for the whole four-phase handshake and taken after the synchronized request or done flag"
 
-# Spare refill of the reader's output buffer
-[[coverage.exclude]]
-module = "queue_reader"
-text = ["if (in_flight) begin"]
-reason = "no input reaches a spare refill while a read lands: a read issues only with room for its word, so spare_valid and in_flight are never both 1"
+# Coverage has no exclusion. The queue reader's spare refill (the branch that reloads the spare
+# while a read lands) cannot be reached, because a read issues only with room for its word, so
+# spare_valid and in_flight are never both 1. Its two branch points count as uncovered, since no
+# exclusion text can name that branch alone: its line equals the first line of a covered branch.
 
 # The gate activity bench: the testbench with a probe on every regional clock gate
 #

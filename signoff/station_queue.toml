@@ -72,11 +72,10 @@ from = ["g_writer[*].u_writer.write_gray", "u_reader.read_gray"]
 stages = 3
 reason = "Gray-coded queue pointers, one bit changing per update"
 
-# Spare refill of the reader's output buffer
-[[coverage.exclude]]
-module = "queue_reader"
-text = ["if (in_flight) begin"]
-reason = "no input reaches a spare refill while a read lands: a read issues only with room for its word, so spare_valid and in_flight are never both 1"
+# Coverage has no exclusion. The queue reader's spare refill (the branch that reloads the spare
+# while a read lands) cannot be reached, because a read issues only with room for its word, so
+# spare_valid and in_flight are never both 1. Its two branch points count as uncovered, since no
+# exclusion text can name that branch alone: its line equals the first line of a covered branch.
 
 # The gate activity bench: the testbench with a probe on every regional clock gate
 #
