@@ -3,6 +3,26 @@ Interface of the readout request router
 
 The readout request router takes candidate segments from the sector's track finder and from the two neighbor sectors, looks each one up in the chamber-station map, drops those that a neighbor owns and those already requested, and queues the rest per chamber for four station readout ports. This page gives what is seen at the ports and registers, fully enough to verify the block from. Sizes that the parameters in ``router_pkg`` set are named by parameter.
 
+Revisions
+---------
+
+This page describes revision 1.1. Slow control tells the revisions apart by the ``ID`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Change
+   * - 1.0
+     - 0x52520001
+     - first release
+   * - 1.1
+     - 0x52520002
+     - per-station chamber masks (``CHAMBER_MASK``), applied at the filter decision
+
+With every ``CHAMBER_MASK`` at 0, which is their reset value, revision 1.1 behaves exactly as revision 1.0 apart from ``ID``. The ports and their timing are the same in both.
+
 Clocks and resets
 -----------------
 
@@ -78,7 +98,7 @@ A reset of one domain alone has these effects:
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Every register is set to its reset value (``RUN`` falls, counters clear, the history empties). Candidates in the lanes and requests in the lane FIFOs are lost and not counted. Every station queue, staging FIFO and neighbor FIFO is emptied, and the station ports' ``stN_valid`` and ``cfg_ack`` fall within three edges of their own clocks. The map SRAM contents are kept.
+     - Every register is set to its reset value (``RUN`` falls, counters clear, the chamber masks clear, the history empties). Candidates in the lanes and requests in the lane FIFOs are lost and not counted. Every station queue, staging FIFO and neighbor FIFO is emptied, and the station ports' ``stN_valid`` and ``cfg_ack`` fall within three edges of their own clocks. The map SRAM contents are kept.
    * - ``rd_rst_n``
      - Every station queue and staging FIFO is emptied and ``stN_valid`` falls at once. Copies already in a station's output register, staging FIFOs or queues when its core side enters reset are lost without a count. Copies that the crossbar offers to a station while its core side is held in reset are dropped and counted in ``DROP_STATION_RESET``. Requests in the lanes and lane FIFOs are kept.
    * - ``nbrw_rst_n``, ``nbre_rst_n``
@@ -233,15 +253,21 @@ Each lane handles one candidate per core cycle with a fixed pipeline. For a trac
    * - 7
      - the first copies are written into the queue SRAMs, and the request is queued
 
-At edge 4 each lane's request gets exactly one outcome, checked in this order:
+At edge 4 the chambers that the ``CHAMBER_MASK`` registers disable are first removed from the request's station masks (revision 1.1, see below). Each lane's request then gets exactly one outcome, checked in this order:
 
 1. Owner drop: the map word's owner is 1, 2 or 3. Counted in ``DROP_OWNER`` of the lane.
-2. No-station drop: all four station masks of the request are zero. Counted in ``DROP_NO_STATION``.
+2. No-station drop: all four station masks of the request are zero once the disabled chambers are removed. Counted in ``DROP_NO_STATION``.
 3. Duplicate drop: the key (``bc_id``, ``map_index``) equals the key of a live history entry, or of a request of a lower-numbered lane that is pushed at the same edge. Counted in ``DROP_DUPLICATE``.
 4. Full drop: the lane FIFO holds ``LANE_FIFO_DEPTH`` (4) requests before this edge. A pop at the same edge makes no room. Counted in ``DROP_LANE_FULL``.
 5. Otherwise the request is pushed into the lane FIFO.
 
 Only pushed requests enter the history. The history holds the keys of the last ``HISTORY_DEPTH`` (16) pushed requests, over all lanes. Requests pushed at one edge enter in lane order, the oldest entries being replaced. A key pushed at edge t matches a request decided at edges t+1 to t+255 and never later, however long the block is idle. The history is emptied when ``RUN`` rises and by ``core_rst_n``.
+
+Chamber masks (revision 1.1). Bit c of ``CHAMBER_MASK`` register S disables chamber c of station S. At the decision each station mask of the request loses the chambers that its register disables, and the request goes on with what is left, its kept masks. A station left with no chamber takes no copy. A request left with no chamber at any station is a no-station drop: it is counted in its lane's ``DROP_NO_STATION``, is not pushed and does not enter the history. The owner rule still comes first, so a request that a neighbor owns is an owner drop whatever its masks. A request that this sector owns and whose only chambers are disabled is a no-station drop also when its key is live in the history, and also when its lane FIFO is full. A request that keeps at least one chamber is treated exactly as in revision 1.0, by its kept masks: duplicate and full rules, history, order and latency. Because a no-station drop never enters the history, a later copy of its key that keeps a chamber is pushed where revision 1.0 would have dropped it as a duplicate. A key that was pushed before a chamber is enabled again still drops its later copies for the usual 255 edges. Requests decided before a mask changes keep the masks with which they were decided, and copies already in the lane FIFOs, the staging FIFOs or the queues are sent as before.
+
+The masks can be written at any time, with ``RUN`` at 1 or 0. The register port performs the write at one core edge, W. Counting the rising edges of ``core_clk`` after the rising edge of ``cfg_clk`` that takes the access (the first at which ``cfg_req`` is sampled 1 with ``cfg_ack`` at 0), W is the fourth, unless a map command is still running. A ``core_clk`` edge at the same instant as that ``cfg_clk`` edge is not counted. ``cfg_ack`` rises at the third rising edge of ``cfg_clk`` after W. A request decided at edge W or earlier uses the old masks, and a request decided at edge W + 1 or later the new ones. A request whose lane samples it at the pin at core edge W - 3 or earlier is therefore decided with the old masks, and one sampled at W - 2 or later with the new ones. Every request decided after ``cfg_ack`` rises has the new masks. In silicon each of the two synchronizers on the way can take one edge more, so W can come one ``core_clk`` edge later and ``cfg_ack`` one ``cfg_clk`` edge later. While a map command is still running, which happens only after a ``cfg_rst_n`` cut one off, the write waits for it and W comes later.
+
+A core-side reset (``core_rst_n``) clears every mask. The register port is held in reset with the core side, so a write issued during the reset is not taken. If ``cfg_req`` is still 1 when the port leaves reset, the access is taken then as a new one and the mask is written after the reset. A write that the reset cuts off after it was taken is lost with the other register values, and is taken again only if ``cfg_req`` is still 1 when the port leaves reset. The register port enters reset up to two ``cfg_clk`` edges after ``core_rst_n`` falls, so ``cfg_ack`` can still rise for a write whose mask the reset has already cleared. After any core-side reset, which ``RUN`` at 0 shows, slow control must therefore write the masks again.
 
 Where two copies of one key reach the filter at different edges, the earlier one is kept. Where they are decided at the same edge, the lower-numbered lane's copy is kept. For copies on a neighbor lane and a track-finder lane the order in which they reach the filter depends on the neighbor clock's phase and is free.
 
@@ -358,8 +384,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
    * - 0x00
      - ``ID``
      - R
-     - 0x52520001
-     - 31:0 constant
+     - 0x52520002
+     - 31:0 constant, 0x52520001 in revision 1.0
    * - 0x01
      - ``CTRL``
      - RW
@@ -435,6 +461,11 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
      - R, W clears
      - 0
      - 15:0 copies dropped at station S's full staging FIFOs, all chambers
+   * - 0x28 + S
+     - ``CHAMBER_MASK``
+     - RW
+     - 0
+     - 7:0 chamber c of station S disabled where bit c is 1 (revision 1.1)
 
 Counters saturate at 0xFFFF. A counter counts every drop of its cause, and several copies dropped in one cycle add up. A write to a counter sets it to the drops counted in that same cycle, so that no drop is lost.
 
@@ -443,7 +474,7 @@ Map access. A write of bit 0 of ``MAP_CMD`` writes ``{MAP_WDATA_HI, MAP_WDATA_LO
 Clock gates
 -----------
 
-Every regional clock gate opens by itself when its region has work and closes when it is idle, so gating is not visible at the ports. ``GATE_OVERRIDE`` holds gates open and changes no function. Idle means all clocks running, no candidates, every queue empty, ``ready`` high and ``xoff`` low. After the last duplicate key expires, 256 core cycles after the last push, every gate is closed while the block is idle.
+Every regional clock gate opens by itself when its region has work and closes when it is idle, so gating is not visible at the ports. ``GATE_OVERRIDE`` holds gates open and changes no function. Idle means all clocks running, no candidates, every queue empty, ``ready`` high and ``xoff`` low. After the last duplicate key expires, 256 core cycles after the last push, every gate is closed while the block is idle. A request that the filter drops opens no station gate, so requests whose chambers are all disabled keep every station's gates closed.
 
 Scan and test
 -------------
