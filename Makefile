@@ -201,6 +201,9 @@ include scripts/views.mk
 include scripts/plain_sdc.mk
 include tb/unit/unit.mk
 
+# Revision 1.1
+include eco/eco.mk
+
 # Continuous integration
 include ci.mk
 
