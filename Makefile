@@ -219,14 +219,18 @@ handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS ?=
 
-signoff: handoff
+signoff: handoff handoff-eco1 release10-layouts
 	$(SIGNOFF) run signoff/station_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/station_queue
 	$(SIGNOFF) run signoff/readout_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router
+	$(SIGNOFF) run signoff/readout_router_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router_eco1
 	$(MAKE) flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
 		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
-		unit-clock-control gate-activity idle-power cell-count compare-views
+		unit-clock-control gate-activity idle-power cell-count compare-views plain-sdc-check
+	$(MAKE) eco1-checks plain-sdc-check-readout_router_eco1 eco-patch-cases gate-latency-eco1-cases \
+		release10-layouts-cases
 
-# Apply the release bars at both levels on the build that make signoff left
+# Apply the release bars to both levels of 1.0 and to the ECO'd top, on the build that make signoff left
 release:
 	$(SIGNOFF) run signoff/station_queue.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/station_queue
 	$(SIGNOFF) run signoff/readout_router.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/readout_router
+	$(SIGNOFF) run signoff/readout_router_eco1.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/readout_router_eco1

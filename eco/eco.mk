@@ -108,5 +108,78 @@ final-eco1: $(ECO)/12_eco.odb
 		$(foreach corner,$(TOP_CORNERS),$(ECO)/readout_router_$(corner).lib)
 	@cat $(ECO)/reports/final.txt
 
-handoff-eco1: final-eco1
-	@echo "handoff: views of the ECO'd top are in $(ECO)"
+handoff-eco1: final-eco1 plain-sdc-readout_router_eco1
+	@echo "handoff: views and plain constraints of the ECO'd top are in $(ECO)"
+
+# Every own check of 1.0 on the ECO'd top
+#
+# The 1.0 targets run on the ECO's folder with the patched sources and the ECO's sign-off run.
+# The scan chains are read from the final database, since the ECO stitched its flops after
+# routing, and the four-state and gated-share checks read the final netlists.
+ECO_CHECKS := flat-readout_router flat-timing-signoff-parasitics utilization-readout_router \
+	scan-shift-readout_router gated-share x-check-netlist idle-power cell-count compare-views
+ECO_CHECK_SETTINGS := RTL='$(ECO_RTL)' SCRIPTS=$(ECO)/scripts SCAN_TOP_STAGE=final SCAN_DESIGN=eco/design_eco1.json \
+	X_DESIGN=eco/design_eco1.json X_PACKAGE=$(ECO_SRC)/rtl/router_pkg.sv \
+	X_NETLISTS='$(ECO)/final.v $(STATION)/final.v' GATED_NETLISTS='$(ECO)/final.v $(STATION)/final.v' \
+	FLAT_SIGNOFF_RUN=$(BUILD)/signoff/readout_router_eco1 POWER_TOP=readout_router_eco1 \
+	POWER_RUNS=$(BUILD)/signoff/power_eco1
+
+.PHONY: eco1-checks gate-latency-eco1 gate-latency-eco1-cases gate-activity-eco1
+
+eco1-checks: final-eco1
+	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) $(ECO_CHECKS)
+	$(MAKE) --no-print-directory gate-latency-eco1 gate-activity-eco1
+
+# Each regional gate's clock pin within 0.05 ns of its 1.0 latency
+GATE_LATENCY_TOLERANCE := 0.05
+gate_latency_command = python3 -B scripts/gate_latency.py --tolerance $(GATE_LATENCY_TOLERANCE) \
+	$(foreach corner,$(FLAT_CORNERS),--reference $(corner)=$(TOP)/reports/trunk_$(corner).txt --measured $(corner)=$(1)/trunk_$(corner).txt)
+
+gate-latency-eco1:
+	@test -f $(TOP)/reports/trunk_slow.txt || $(MAKE) --no-print-directory trunk-latency-readout_router
+	@test -f $(ECO)/reports/trunk_slow.txt || $(ECO_MAKE) trunk-latency-readout_router
+	$(call gate_latency_command,$(ECO)/reports) 2>&1 | tee $(ECO)/reports/gate_latency.txt
+
+# Show that the comparison fails on a gate 0.1 ns later than in 1.0
+gate-latency-eco1-cases:
+	@test -f $(TOP)/reports/trunk_slow.txt || $(MAKE) --no-print-directory trunk-latency-readout_router
+	@mkdir -p $(ECO)/cases/gate_latency
+	@for corner in $(FLAT_CORNERS); do \
+		awk '/^u_clock_control.u_gate_regs.u_cell / && !done { $$6 = sprintf("%.3f", $$6 + 0.1); done = 1 } { print }' \
+			$(TOP)/reports/trunk_$$corner.txt > $(ECO)/cases/gate_latency/trunk_$$corner.txt; \
+	done
+	@if $(call gate_latency_command,$(ECO)/cases/gate_latency) > $(ECO)/cases/gate_latency.txt 2>&1; then \
+		echo "gate-latency-eco1-cases: the comparison passed a gate 0.1 ns late"; exit 1; \
+	elif grep -q "u_gate_regs.u_cell .* FAIL" $(ECO)/cases/gate_latency.txt; then \
+		echo "gate-latency-eco1-cases: the comparison failed on the register gate 0.1 ns late, as it must"; \
+	else \
+		echo "gate-latency-eco1-cases: the comparison failed for another reason"; tail -3 $(ECO)/cases/gate_latency.txt; exit 1; \
+	fi
+
+# The gate activity bench on the patched sources
+gate-activity-eco1: $(ECO_SRC)/patched
+	@cd $(ECO_SRC) && GATE_PROBES=1 TB_BUILD=$(abspath $(ECO))/gate_bench tb/run.sh
+
+# The 1.0 targets must still give the release 1.0 layouts
+#
+# eco/release_1.0.sha256 holds the checksums of both levels' final DEF of run r17.
+.PHONY: release10-layouts release10-layouts-cases
+release10-layouts: $(TOP)/final.odb $(STATION)/final.odb
+	@sha256sum --check eco/release_1.0.sha256 || { echo "release10-layouts: FAIL, a 1.0 layout differs from release 1.0"; exit 1; }
+	@echo "release10-layouts: PASS, both final DEFs equal those of release 1.0"
+
+# Show that the comparison fails on a DEF with one placement changed
+release10-layouts-cases: $(TOP)/final.odb
+	@mkdir -p $(ECO)/cases/release10/build/readout_router
+	@sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(TOP)/final.def > $(ECO)/cases/release10/build/readout_router/final.def
+	@if (cd $(ECO)/cases/release10 && grep readout_router $(CURDIR)/eco/release_1.0.sha256 | sha256sum --check) \
+		> $(ECO)/cases/release10.txt 2>&1; then \
+		echo "release10-layouts-cases: the comparison passed a moved cell"; exit 1; \
+	elif grep -q "FAILED" $(ECO)/cases/release10.txt; then \
+		echo "release10-layouts-cases: the comparison failed on a moved cell, as it must"; \
+	else \
+		echo "release10-layouts-cases: the comparison failed for another reason"; cat $(ECO)/cases/release10.txt; exit 1; \
+	fi
+
+# Plain constraints of the ECO'd top
+$(eval $(call plain_sdc_rules,$(ECO),$(ECO)/final.odb,$(ECO)/final_@CORNER@.spef,$(TOP_SDC),readout_router,$(TOP_MACROS),$(STATION)/station_queue_@CORNER@.lib))

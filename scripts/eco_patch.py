@@ -364,10 +364,36 @@ class CutPoints:
         self.cells.append({"name": name, "master": master, "kind": kind, "connections": connections})
         return Signal(net, function)
 
+    def scan_only(self, instance):
+        """Whether a buffer leads, through buffers alone, only to scan pins."""
+        buffer = self.layout.cell(instance).buffer_of()
+        if buffer is None or buffer[2]:
+            return False
+        kinds = set()
+        stack = [self.layout.net_of(instance, buffer[1])]
+        while stack:
+            for load, pin, _ in self.layout.module.loads.get(stack.pop(), []):
+                inner = self.layout.cell(load).buffer_of()
+                if pin in ("SCD", "SCE"):
+                    kinds.add("scan")
+                elif inner is not None and not inner[2]:
+                    stack.append(self.layout.net_of(load, inner[1]))
+                else:
+                    kinds.add("function")
+        if kinds == {"scan", "function"}:
+            return "mixed"
+        return kinds == {"scan"}
+
     def move_loads(self, bit, signal):
-        """Move every load of a layout net but scan pins to a new net."""
+        """Move every load of a layout net but scan pins, and buffers that feed only those, to a new net."""
         for instance, pin, _ in self.layout.module.loads.get(bit, []):
             if pin in ("SCD", "SCE") or (instance.name, pin) in self.moved:
+                continue
+            scan = self.scan_only(instance)
+            if scan == "mixed":
+                self.move_loads(self.layout.net_of(instance, self.layout.cell(instance).buffer_of()[1]), signal)
+                continue
+            if scan:
                 continue
             self.moved.add((instance.name, pin))
             self.rewires.append({"instance": instance.name, "pin": pin, "net": signal.net, "old": bit})

@@ -30,7 +30,8 @@ flat-readout_router: flat-timing-readout_router clock-insertion-readout_router t
 # The flow's extraction takes the platform's via resistances, which are lower than the
 # technology LEF's. This run reads instead the parasitics that the last whole sign-off runs of
 # both levels extracted at each corner, and needs those runs first.
-FLAT_SIGNOFF_SPEF := $(BUILD)/signoff/readout_router/parasitics/@RC@.spef
+FLAT_SIGNOFF_RUN ?= $(BUILD)/signoff/readout_router
+FLAT_SIGNOFF_SPEF := $(FLAT_SIGNOFF_RUN)/parasitics/@RC@.spef
 FLAT_SIGNOFF_BLOCK_SPEF := $(BUILD)/signoff/station_queue/parasitics/@RC@.spef
 FLAT_SIGNOFF_REPORTS := $(TOP)/reports/signoff_parasitics
 

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-SCRIPTS := $(BUILD)/scripts
+SCRIPTS ?= $(BUILD)/scripts
 SCRIPT_CASES := $(SCRIPTS)/cases
 PARTITION_LEF ?= $(STATION)/station_queue.lef
 CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -46,11 +46,11 @@ endef
 GATED_NETLISTS ?= $(TOP)/synth.v $(STATION)/synth.v
 GATED_SHARE = python3 -B scripts/gated_share.py --liberty $(CELL_LIB) \
 	$(foreach lib,$(call macro_libs,$(TOP_MACROS) $(STATION_MACROS)),--liberty $(lib)) \
-	--wrapper rtl/clock_gate.sv --rtl $(RTL)
+	--wrapper $(filter %/clock_gate.sv,$(RTL)) --rtl $(RTL)
 
 gated-share: $(GATED_NETLISTS)
 	@mkdir -p $(SCRIPTS)
-	$(GATED_SHARE) --design design.json $(foreach netlist,$^,--netlist $(netlist)) 2>&1 | tee $(SCRIPTS)/gated_share.txt
+	$(GATED_SHARE) --design $(X_DESIGN) $(foreach netlist,$^,--netlist $(netlist)) 2>&1 | tee $(SCRIPTS)/gated_share.txt
 
 gated-share-cases: CASE_COMMAND = $(GATED_SHARE) --netlist tests/cases/gated_share_free_clock.v --clocks core_clk,rd_clk
 gated-share-cases: CASE_REPORT = $(SCRIPT_CASES)/gated_share_free_clock.txt
@@ -66,6 +66,7 @@ gated-share-cases:
 SCAN_STATION_STAGE ?= 6_scan_stitch
 SCAN_TOP_STAGE ?= 6_scan_stitch
 SCAN_PARTITION_NETLIST ?= $(STATION)/final.v
+SCAN_DESIGN ?= design.json
 SCAN_SHIFT = python3 -B scripts/scan_shift.py --liberty $(CELL_LIB) --simulator '$(CHECK_SIMULATOR)'
 
 scan-shift-station_queue: $(STATION)/$(SCAN_STATION_STAGE).odb
@@ -81,7 +82,7 @@ scan-shift-readout_router: $(TOP)/$(SCAN_TOP_STAGE).odb $(PARTITION_LEF) $(SCAN_
 	NETLIST_LEFS='$(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)' $(CHECK_PNR) scripts/write_netlist.tcl
 	$(SCAN_SHIFT) --netlist $(SCRIPTS)/scan_shift/readout_router.v --netlist $(SCAN_PARTITION_NETLIST) \
 		$(foreach lib,$(call macro_libs,$(TOP_MACROS) $(STATION_MACROS)),--macro-liberty $(lib)) \
-		--design design.json --work $(SCRIPTS)/scan_shift/readout_router 2>&1 \
+		--design $(SCAN_DESIGN) --work $(SCRIPTS)/scan_shift/readout_router 2>&1 \
 		| tee $(SCRIPTS)/scan_shift_readout_router.txt
 
 scan-shift-cases: CASE_COMMAND = $(SCAN_SHIFT) --netlist tests/cases/scan_shift_enable_tied.v --clocks clock \
@@ -100,7 +101,9 @@ X_NETLISTS ?= $(TOP)/synth.v $(STATION)/synth.v
 X_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach macro,$(TOP_MACROS) $(STATION_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
-X_CHECK = python3 -B scripts/x_check.py --design design.json --package rtl/router_pkg.sv \
+X_DESIGN ?= design.json
+X_PACKAGE ?= rtl/router_pkg.sv
+X_CHECK = python3 -B scripts/x_check.py --design $(X_DESIGN) --package $(X_PACKAGE) \
 	--bench tests/x_check/x_check_tb.sv --liberty $(CELL_LIB) \
 	$(foreach model,$(X_SRAM_MODELS),--macro-model $(model)) --simulator '$(CHECK_SIMULATOR)'
 
@@ -218,18 +221,19 @@ doc/images/readout_router.png: $(TOP)/$(PICTURE_STAGE).def $(PICTURE_TECH_LEF) $
 # The sign-off command measures power in the window that its configuration selects: the idle
 # run after the history has expired, and the workload run while every queue is loaded. Each
 # level is run in both windows; the script sums the top and four partitions.
-POWER_RUNS := $(BUILD)/signoff/power
+POWER_RUNS ?= $(BUILD)/signoff/power
+POWER_TOP ?= readout_router
 .PHONY: idle-power idle-power-cases
 idle-power:
 	@mkdir -p $(POWER_RUNS) $(SCRIPTS)
-	@for level in station_queue readout_router; do for window in idle load; do \
+	@for level in station_queue $(POWER_TOP); do for window in idle load; do \
 		echo "idle power: measuring $$level in the $$window window"; \
 		$(SIGNOFF) run signoff/$$level.toml --only power -D window=$$window \
 			--out $(POWER_RUNS)/$${level}_$$window > $(POWER_RUNS)_$${level}_$$window.log 2>&1 || \
 			{ tail -5 $(POWER_RUNS)_$${level}_$$window.log; exit 1; }; \
 	done; done
-	python3 scripts/idle_power.py --top-idle $(POWER_RUNS)/readout_router_idle/report.json \
-		--top-load $(POWER_RUNS)/readout_router_load/report.json \
+	python3 scripts/idle_power.py --top-idle $(POWER_RUNS)/$(POWER_TOP)_idle/report.json \
+		--top-load $(POWER_RUNS)/$(POWER_TOP)_load/report.json \
 		--partition-idle $(POWER_RUNS)/station_queue_idle/report.json \
 		--partition-load $(POWER_RUNS)/station_queue_load/report.json | tee $(SCRIPTS)/idle_power.txt
 
