@@ -209,17 +209,19 @@ include ci.mk
 
 # Hand-off views of both levels
 .PHONY: handoff signoff release
-handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc
-	@echo "handoff: views and plain constraints of both levels are in $(STATION) and $(TOP)"
+handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc handoff-eco1
+	@echo "handoff: views and plain constraints of both levels of 1.0 are in $(STATION) and $(TOP), of the 1.1 top in $(ECO)"
 
 # Rebuild every level and run the sign-off command and the project's own checks
 #
-# Pass SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv, or --release for the
-# release bars.
+# Release 1.0 is rebuilt at both levels and checked against its final DEFs, then the chamber mask
+# ECO is made on its routed top. The sign-off command runs on the partition, the 1.0 top and the
+# ECO'd top, and every own check on the 1.0 top and again on the ECO'd top. Pass
+# SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS ?=
 
-signoff: handoff handoff-eco1 release10-layouts
+signoff: handoff release10-layouts
 	$(SIGNOFF) run signoff/station_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/station_queue
 	$(SIGNOFF) run signoff/readout_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router
 	$(SIGNOFF) run signoff/readout_router_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router_eco1

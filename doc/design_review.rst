@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, R3 by the unit testbench of the clock control, and R4 to R10 by a reading of the landed design, its tests and its documents. The specification carries every fix, and each row names the testbench run or project script that covers it.
+Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, R3 by the unit testbench of the clock control, and R4 to R10 by a reading of the landed design, its tests and its documents. E1 to E9 were found by the design review of the revision 1.1 change, which worked concrete cases through the requirements, the specification and the ECO plan before the patch was final, and H1 to H3 by a reading of release 1.0. The specification carries every fix, and each row names the testbench run or project script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,63 @@ Before design work the specification was checked against the requirements by wor
      - minor
      - No change, because no run is negative. The run record names every endpoint under +0.1 ns and the repair margins (0.05 ns, 0.1 ns into the SRAMs).
      - The release run record.
+   * - E1
+     - The RTL ties ``scan_out`` to 0, while in the layout each ``scan_out`` port is driven by the last flop of its chain. Compared port by port, all 11 scan ports counted as changed, and the patch would have tied each to a new tie cell, opening every chain. A later version of the patch finder refused to rewire a port and stopped.
+     - serious
+     - The patch finder leaves the scan ports and the scan pins (``SCD``, ``SCE``) out of the comparison, and the ECO stage stitches the new flops in a step of its own. A cut keeps every buffer that leads only to scan pins on the plain net.
+     - ``make eco-patch-cases``: the 1.0 netlist against its own layout gives an empty patch. The scan shift check flushes all 11 chains of the ECO's final netlist.
+   * - E2
+     - The push decision changes function, so a patch that rebuilds every changed register input from the new netlist rebuilt the whole filter and lane FIFO cone: 800 changed pins and about 3,000 new cells and nets, over the limit of 5% of the nets, and the tail of the worst 1.0 path rebuilt with fresh gates.
+     - serious
+     - The patch cuts the 1.0 netlist where the mask acts, at the nets of each station mask bit and of each lane's eligibility, so that the logic behind them keeps its 1.0 gates. Only the read multiplexer, the no-station drops and a few crossbar inputs take the new netlist's logic, and the patch finder fails on a changed pin outside that expected set.
+     - ``make eco-patch-cases``: without the cut points the patch finder fails on pins outside the expected set. The patch log of the ECO run lists 19 changed pins.
+   * - E3
+     - The plan gave 0.68 ns as the 1.0 filter slack, a figure of no report, and a wider OR tree. The worst 1.0 ``core_clk`` path has +0.359 ns, the mask bits' paths about +0.96 ns, and a cut at the lanes makes the 32 mask nets run up to 2.3 mm from the register file. A first ECO cut at the map word registers missed setup by 1.5 ns after routing and by 1.7 ps at sign-off after repair.
+     - minor
+     - The specification gives the 1.0 figures and puts the cuts beside the crossbar and the filter, 0.3 to 1.3 mm from the register file. The ECO stage repairs the late paths after routing.
+     - The ECO's sign-off slack check and its final timing report, compared with 1.0 in the run record.
+   * - E4
+     - The register gate's tree has 39 leaves under 6 parents with 6 or 7 loads each. New leaf drivers for 32 flops on one parent would take it to 11 loads, over the kit's fanout limit of 8, which holds on clock nets too.
+     - serious
+     - The new flops hang on existing leaves that have room under the limit, nearest first, so no net above the leaves changes. Their reset and scan enable join the nearest nets of those buffer trees, and the repair buffers the rest.
+     - The ECO's sign-off electrical and clocks checks, the frozen clock tree check, and ``make gate-latency-eco1``.
+   * - E5
+     - The first RTL patch left ``lookup_lane.stations`` unconnected, so its logic served nothing and its mutants could not be caught.
+     - minor
+     - The patch removes the ``stations`` output from ``lookup_lane``.
+     - The mutation check of the ECO configuration.
+   * - E6
+     - The RTL patch alone fails the 1.0 testbench: ``ID`` reads 0x52520002, and the unlisted-address test writes 0x28, which now disables every chamber of station 0, so station 0 then stalls.
+     - minor
+     - Both patches apply together, and every check of the ECO configuration runs the patched testbench. The unlisted-address test uses 0x2C.
+     - The bench check of the ECO configuration, in CI and in ``make signoff``.
+   * - E7
+     - The interface text said that a request with only disabled chambers is a no-station drop whatever else it is, although the owner rule comes first, and that every outcome of a request that keeps a chamber is unchanged, although a masked-out request no longer enters the history, so a later copy of its key is pushed.
+     - minor
+     - The text puts the owner rule first and states the history effect both ways.
+     - The ``idle`` run (owner words with every chamber disabled are owner drops) and the ``filter`` run (a disabled key leaves the history alone, and a key pushed before its chamber is enabled again keeps its lifetime).
+   * - E8
+     - The register port enters reset up to two ``cfg_clk`` edges after ``core_rst_n`` falls. A write whose mask the reset has already cleared can still be acknowledged, and a master that then lowers ``cfg_req`` never writes it again.
+     - minor
+     - The interface specification states it, and that slow control must write the masks again after any core-side reset.
+     - The ``reset_core`` run cuts taken writes two core edges before and after their write edge, with ``cfg_req`` held and dropped.
+   * - E9
+     - The plan had no sign-off configuration for the ECO, no statement that the 1.0 database has no spare cells, and did not protect the clock trunk. The router's own netlist update refused the resynthesized netlist because it would change a trunk buffer.
+     - minor
+     - ``signoff/readout_router_eco1.toml`` with a ``[frozen]`` start and the ECO's goals. The plan states an all-layer ECO, and the patch is applied with database commands that leave the trunk, the gates and every net above the tree's leaves alone.
+     - The ECO's sign-off run: frozen (ports, pins, pin order, outline, clock tree) and goals.
+   * - H1
+     - The hand-off constraints source the sign-off command's own Tcl helper and read Tcl variables for the mode, so a chip team's timer cannot read them as they stand.
+     - minor
+     - ``make handoff`` writes plain SDC for each mode of the block, the partition and the ECO'd block, with every value resolved and every exception under its comment.
+     - ``make plain-sdc-check``, which times each level in both modes with the source and the plain constraints, and ``plain-sdc-check-cases``.
+   * - H2
+     - The coverage exclusion of the queue reader's spare refill also matched covered branches, so six points were left out rather than two.
+     - minor
+     - No exclusion can name the refill alone, because the sign-off command matches the first line of each branch and the refill's line equals that of a covered branch. The exclusion is dropped, and the refill's two points count as uncovered.
+     - The coverage check of every configuration: 99.7% of lines and 99.5% of branches at the top, 98.6% and 98.2% in the partition.
+   * - H3
+     - ``make signoff`` must stay one command from a clean checkout once the ECO is added.
+     - minor
+     - ``make signoff`` rebuilds 1.0 at both levels, checks the 1.0 final DEFs against release 1.0, rebuilds the ECO and signs off all three configurations with every own check.
+     - The clean release run recorded in ``runs/``.

@@ -51,7 +51,7 @@ ECO_PATCH_COMMAND = python3 -B scripts/eco_patch.py --top readout_router $(forea
 
 patch-eco1: $(ECO_PATCH)
 
-$(ECO)/patch.inputs: $(ECO_SYNTH) $(TOP)/final.odb FORCE
+$(ECO)/patch.inputs: $(ECO_SYNTH) $(TOP)/final.odb $(STATION)/station_queue_slow.lib FORCE
 	@$(call update_stamp,eco patch $(ECO_EXPECT),scripts/eco_patch.py scripts/netlist.py scripts/liberty.py $(ECO_POINTS) \
 		$(ECO_SYNTH) $(TOP)/final.v $(ECO_LIBERTY))
 
@@ -183,3 +183,19 @@ release10-layouts-cases: $(TOP)/final.odb
 
 # Plain constraints of the ECO'd top
 $(eval $(call plain_sdc_rules,$(ECO),$(ECO)/final.odb,$(ECO)/final_@CORNER@.spef,$(TOP_SDC),readout_router,$(TOP_MACROS),$(STATION)/station_queue_@CORNER@.lib))
+
+# Picture of the ECO'd region with its new cells
+#
+# Only the new cells are drawn among the standard cells, over the map SRAMs and the partitions,
+# in the part of the spine that holds the filter, the crossbar and the register file.
+ECO_PICTURE_AREA := 0 1300 700 3300
+
+.PHONY: eco-picture
+eco-picture: doc/images/readout_router_eco1.png
+
+doc/images/readout_router_eco1.png: $(ECO)/final.odb $(PICTURE_TECH_LEF) $(PICTURE_PARTITION_LEF) scripts/eco_picture.tcl
+	python3 -B scripts/eco_cells.py --start $(TOP)/final.def --final $(ECO)/final.def --new-cells $(ECO)/new_cells.txt \
+		| tee $(ECO)/reports/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_TECH_LEF) $(PICTURE_PLATFORM_LEF)/sg13g2_stdcell.lef $(PICTURE_SRAM_LEFS) $(PICTURE_PARTITION_LEF)' \
+		PICTURE_DEF=$(ECO)/final.def PICTURE_CELLS=$(ECO)/new_cells.txt PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+		PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=420 $(LAYOUT_READER) scripts/eco_picture.tcl 2>&1 | tail -2
