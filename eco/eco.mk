@@ -46,7 +46,7 @@ ECO_PATCH := $(ECO)/patch.tcl
 ECO_EXPECT := u_cfg_port.result* u_reg_file.map_read_data* u_filter.drop_no_station* u_xbar.out_valid* \
 	u_xbar.slot_masks*
 ECO_PATCH_COMMAND = python3 -B scripts/eco_patch.py --top readout_router $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
-	--scan-master sg13g2_dfrbp_1=sg13g2_sdfrbp_1 --ignore-port 'scan_out*' --and-not sg13g2_nor2b_2 \
+	--scan-master sg13g2_dfrbp_1=sg13g2_sdfrbp_2 --ignore-port 'scan_out*' --and-not sg13g2_nor2b_2 \
 	--or-gate sg13g2_or2_2
 
 patch-eco1: $(ECO_PATCH)

@@ -396,7 +396,8 @@ foreach pin {RESET_B SCE} {
 
 # Repair slew, capacitance and fanout on the new nets
 #
-# Start cells are held against resizing, so that the repair only adds buffers.
+# Start cells are held against resizing, so that the repair only adds buffers and sizes new cells.
+set eco_placed_margin 0.3
 set freed {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -406,6 +407,11 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the new cells before routing, with margin, so that few paths are left late
+# once the wires are drawn
+set setup_margin $eco_placed_margin
+repair_setup_by_mode
 foreach inst $freed {
     $inst setDoNotTouch 0
 }
@@ -447,6 +453,32 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved start cells moved"
 
+# Route the nets without wires, with every wired net first
+#
+# A wired net then gives way last, so the router rarely moves an untouched neighbour to make
+# room. A call that can't close the route keeps its wires, and the next starts from them.
+proc route_changed_nets {report} {
+    global block route_end_iteration route_calls
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            lappend held [$net getName]
+        }
+    }
+    puts "eco: [llength $held] wired nets go first"
+    for {set call 1} {$call <= $route_calls} {incr call} {
+        detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1 -first_nets $held
+        set file [open $report]
+        set violations [regexp -all {violation type:} [read $file]]
+        close $file
+        puts "route: call $call leaves $violations violations"
+        if {!$violations} {
+            break
+        }
+    }
+    return $violations
+}
+
 # Route the changed nets
 #
 # Their old wires go, so that the global router plans them afresh, and the detailed router then
@@ -464,7 +496,7 @@ foreach name [lsort -unique $touched_nets] {
 }
 puts "eco: $rerouted nets to route"
 global_route -end_incremental
-set violations [route_in_detail $build/reports/eco1_drc.rpt]
+set violations [route_changed_nets $build/reports/eco1_drc.rpt]
 set antennas [check_antennas -report_file $build/reports/antennas_eco1.txt]
 puts "eco: $violations routing violations, $antennas antenna violations"
 
@@ -507,50 +539,55 @@ puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns after routing" $setup_sla
 # works on the late paths alone.
 set eco_setup_margin 0.06
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-    set start_masters [dict create]
+    set before [dict create]
     foreach inst [$block getInsts] {
-        dict set start_masters [$inst getName] [[$inst getMaster] getName]
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
     set setup_margin $eco_setup_margin
     repair_setup_by_mode
     repair_timing -hold -hold_margin $hold_margin
-    foreach inst [$block getInsts] {
-        if {![dict exists $start_places [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
-    }
+
+    # Legalize the cells that the repair added or resized, with every other cell held
+    set changed {}
     set held {}
     set resized 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $start_places $name] || [$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
-        if {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-            incr resized
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
             }
             continue
         }
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+        if {[dict exists $start_places $name]} {
+            incr resized
+        }
+        lappend changed $inst
     }
-    puts "eco: $resized start cells resized by the repair"
+    puts "eco: [llength $changed] cells added or resized by the repair, $resized of them start cells"
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # Take the wires off the nets of those cells and of any cell that legalization moved
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+            lappend changed $inst
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -560,7 +597,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     }
     puts "eco: $moved start cells moved"
     global_route -end_incremental
-    set violations [route_in_detail $build/reports/eco1_drc.rpt]
+    set violations [route_changed_nets $build/reports/eco1_drc.rpt]
     set antennas [check_antennas -report_file $build/reports/antennas_eco1.txt]
     puts "eco: $violations routing violations, $antennas antenna violations after repair"
     extract_parasitics -ext_model_file $extraction_rules
