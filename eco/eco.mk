@@ -52,7 +52,7 @@ ECO_PATCH_COMMAND = python3 -B scripts/eco_patch.py --top readout_router $(forea
 patch-eco1: $(ECO_PATCH)
 
 $(ECO)/patch.inputs: $(ECO_SYNTH) $(TOP)/final.odb $(STATION)/station_queue_slow.lib FORCE
-	@$(call update_stamp,eco patch $(ECO_EXPECT),scripts/eco_patch.py scripts/netlist.py scripts/liberty.py $(ECO_POINTS) \
+	@$(call update_stamp,$(ECO_PATCH_COMMAND) $(ECO_EXPECT),scripts/eco_patch.py scripts/netlist.py scripts/liberty.py $(ECO_POINTS) \
 		$(ECO_SYNTH) $(TOP)/final.v $(ECO_LIBERTY))
 
 $(ECO_PATCH): $(ECO)/patch.inputs
