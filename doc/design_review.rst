@@ -145,8 +145,8 @@ Before design work the specification was checked against the requirements by wor
    * - E2
      - The push decision changes function, so a patch that rebuilds every changed register input from the new netlist rebuilt the whole filter and lane FIFO cone: 800 changed pins and about 3,000 new cells and nets, over the limit of 5% of the nets, and the tail of the worst 1.0 path rebuilt with fresh gates.
      - serious
-     - The patch cuts the 1.0 netlist where the mask acts, at the nets of each station mask bit and of each lane's eligibility, so that the logic behind them keeps its 1.0 gates. Only the read multiplexer, the no-station drops and a few crossbar inputs take the new netlist's logic, and the patch finder fails on a changed pin outside that expected set.
-     - ``make eco-patch-cases``: without the cut points the patch finder fails on pins outside the expected set. The patch log of the ECO run lists 19 changed pins.
+     - The patch cuts the 1.0 netlist where the mask acts, at the nets of each station mask bit and of each lane's eligibility, so that the logic behind them keeps its 1.0 gates. The mask flops' write logic and the read-back are built beside 1.0's decodes, and the patch finder checks each such input against the new netlist. Only the no-station drops, a few crossbar inputs and two map read-back bits take the new netlist's logic, and the patch finder fails on a changed pin outside that expected set.
+     - ``make eco-patch-cases``: without the cut points the patch finder fails on pins outside the expected set, and with the mask flops' write logic swapped between bits it fails on the first mask flop. The patch log of the ECO run lists 11 changed pins.
    * - E3
      - The plan gave 0.68 ns as the 1.0 filter slack, a figure of no report, and a wider OR tree. The worst 1.0 ``core_clk`` path has +0.359 ns, the mask bits' paths about +0.96 ns, and a cut at the lanes makes the 32 mask nets run up to 2.3 mm from the register file. A first ECO cut at the map word registers missed setup by 1.5 ns after routing and by 1.7 ps at sign-off after repair.
      - minor

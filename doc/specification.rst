@@ -520,16 +520,16 @@ Logic. In the RTL the masking is combinational and sits at edge 4, between the l
 
 Registers. The 32 mask flops are in the register file, reset by the core-side reset and clocked by the register region's gated clock, like ``CTRL`` and ``GATE_OVERRIDE``. That gate already opens for every register access, so no enable changes. The filter and the crossbar read the masks on the same ``core_clk``, on paths timed like any other.
 
-Where the patch cuts. The 1.0 layout already holds, for most mask bits, a net that is the AND of a lane's station select and the map word's chamber bit, and for each lane a net of the filter's eligibility (valid, owned and with a station). The patch cuts these nets. Each load of a station mask bit then reads it through an AND with the inverse of the chamber's mask bit, and each load of an eligibility net reads it ANDed with the OR of the lane's 32 kept bits, so that everything behind them (pushes, duplicate and full drops, history, lane FIFO) keeps its 1.0 gates. Where the layout has no net of a mask bit, the cut is taken at the map word register's outputs instead, and the loads that only lead to the map read-back keep the plain word. The cuts sit beside the crossbar and the filter, 0.3 to 1.3 mm from the register file, rather than at the lanes, which lie up to 2.3 mm away. The remaining differences, the read multiplexer, the mask flops' write logic and the no-station drop pulses, take the new netlist's logic.
+Where the patch cuts. The 1.0 layout already holds, for most mask bits, a net that is the AND of a lane's station select and the map word's chamber bit, and for each lane a net of the filter's eligibility (valid, owned and with a station). The patch cuts these nets. Each load of a station mask bit then reads it through an AND with the inverse of the chamber's mask bit, and each load of an eligibility net reads it ANDed with the OR of the lane's 32 kept bits, so that everything behind them (pushes, duplicate and full drops, history, lane FIFO) keeps its 1.0 gates. Where the layout has no net of a mask bit, the cut is taken at the map word register's outputs instead, and the loads that only lead to the map read-back keep the plain word. The cuts sit beside the crossbar and the filter, 0.3 to 1.3 mm from the register file, rather than at the lanes, which lie up to 2.3 mm away. The mask flops' write logic (a multiplexer each, enabled by a write that fires at the station's ``CHAMBER_MASK`` address) and the read-back (the selected station's mask ORed into bits 7:0 of the access result when a read of those addresses is done, and the two changed ``ID`` bits) are built beside the register file from nets of the 1.0 decodes, since 1.0 reads 0 at the new addresses. The patch finder checks that each of these inputs carries the new netlist's function. The remaining differences, the no-station drop pulses, a few crossbar inputs and the map read-back of the bits cut at the word register, take the new netlist's logic.
 
 Timing. In revision 1.0 the worst ``core_clk`` setup slack at the slow corner is +0.359 ns, on a key-compare path into the history. Paths through the mask bits had about +0.96 ns, which the mask nets from the register file and the cut gates use up in part. The ECO stage repairs what is left late with new cells, and may resize the start cells on those paths.
 
 Layout. The 1.0 database has no spare cells, so the ECO adds and removes cells on all layers. It is a scripted stage on the routed 1.0 database of ``readout_router``:
 
 1. The patched RTL is synthesized with the settings of revision 1.0. The patch is found by comparing the new netlist with the 1.0 layout's netlist register by register, by logic simulation of both from the registers and ports, after the cuts above. The scan ports and scan pins, which the layout adds, are left out of the comparison.
-2. The new flops are scan flops (``sg13g2_sdfrbp_1``). They are hung on existing leaves of the register gate's clock tree that have room under the fanout limit of 8, nearest first, and inserted into the ``core_clk`` scan chain that passes through the nearest register-file flops, which grows by 32. Their reset and scan enable go to the nearest nets of those signals' buffer trees. The trunk, the gates and every net of the tree above the leaves stay as they are.
+2. The new flops are scan flops (``sg13g2_sdfrbp_2``). They are hung on existing leaves of the register gate's clock tree that have room under the fanout limit of 8, nearest first, and inserted into the ``core_clk`` scan chain that passes through the nearest register-file flops, which grows by 32. Their reset and scan enable go to the nearest nets of those signals' buffer trees. The trunk, the gates and every net of the tree above the leaves stay as they are.
 3. A cut gate is placed beside the driver of the net that it cuts, and the other new cells at the centre of the pins that they connect, the mask flops among the register file's. They are legalized with every 1.0 cell held, and fillers give way.
-4. Only the changed nets are routed, by incremental global and detailed routing. Slew, capacitance and fanout are repaired with buffers alone, then timing on the late paths.
+4. Slew, capacitance and fanout are repaired with buffers alone, and setup with margin on the cells of failing paths alone. Only the changed nets are routed, by incremental global and detailed routing, with every untouched net routed first so that it gives way last. Setup is then repaired on the late paths, in up to three rounds, each followed by routing the nets that the repair changed. Hold is repaired only where the ECO made it fail.
 5. Fill, extraction, the GDS merge, the block's views and the plain constraints follow as in revision 1.0.
 
 The ECO's limits are: at most 2% of the top's placed cells moved and 5% of its signal nets rerouted, every regional gate's clock pin within 0.05 ns of its 1.0 latency, and every own check of revision 1.0 passing on the ECO'd block. Ports, pins, pin order, outline and the clock tree outside the new leaves are kept.

@@ -41,9 +41,10 @@ ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 ECO_POINTS := eco/chamber_mask_points.py
 ECO_PATCH := $(ECO)/patch.tcl
 
-# Registers whose inputs may still differ after the cuts: the read multiplexer, the map read-back
-# of the bits cut at the word register, the no-station drops and the crossbar inputs beside them
-ECO_EXPECT := u_cfg_port.result* u_reg_file.map_read_data* u_filter.drop_no_station* u_xbar.out_valid* \
+# Registers whose inputs may still differ after the cuts and the points file's own logic: the map
+# read-back of the bits cut at the word register, the no-station drops and the crossbar inputs
+# beside them. These take the new netlist's logic; any other difference fails.
+ECO_EXPECT := u_reg_file.map_read_data* u_filter.drop_no_station* u_xbar.out_valid* \
 	u_xbar.slot_masks*
 ECO_PATCH_COMMAND = python3 -B scripts/eco_patch.py --top readout_router $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
 	--scan-master sg13g2_dfrbp_1=sg13g2_sdfrbp_2 --ignore-port 'scan_out*' --and-not sg13g2_nor2b_2 \
@@ -59,8 +60,9 @@ $(ECO_PATCH): $(ECO)/patch.inputs
 	$(ECO_PATCH_COMMAND) --layout $(TOP)/final.v --synth $(ECO_SYNTH) --points $(ECO_POINTS) \
 		$(foreach pattern,$(ECO_EXPECT),--expect '$(pattern)') --tcl $@ --json $(ECO)/patch.json 2>&1 | tee $(ECO)/patch.log
 
-# Show that the patch is empty for the 1.0 netlist against its own layout, and that it fails
-# without the cut points, where the pushes and everything behind them would change
+# Show that the patch is empty for the 1.0 netlist against its own layout, that it fails without
+# the cut points, where the pushes and everything behind them would change, and that it fails
+# when the points file gives a mask register the wrong write logic
 .PHONY: eco-patch-cases
 eco-patch-cases: $(ECO_SYNTH) $(TOP)/final.odb
 	@mkdir -p $(ECO)/cases
@@ -76,6 +78,15 @@ eco-patch-cases: $(ECO_SYNTH) $(TOP)/final.odb
 		echo "eco-patch-cases: the patch without cut points fails on pins outside the expected set, as it must"; \
 	else \
 		echo "eco-patch-cases: the patch without cut points failed for another reason"; tail -3 $(ECO)/cases/uncut.log; exit 1; \
+	fi
+	@if $(ECO_PATCH_COMMAND) --layout $(TOP)/final.v --synth $(ECO_SYNTH) --points eco/cases/swapped_write_points.py \
+		$(foreach pattern,$(ECO_EXPECT),--expect '$(pattern)') \
+		--tcl $(ECO)/cases/swapped.tcl --json $(ECO)/cases/swapped.json > $(ECO)/cases/swapped.log 2>&1; then \
+		echo "eco-patch-cases: the patch with swapped mask write logic passed"; exit 1; \
+	elif grep -q "differs from the new netlist's" $(ECO)/cases/swapped.log; then \
+		echo "eco-patch-cases: the patch with swapped mask write logic fails on the first mask register, as it must"; \
+	else \
+		echo "eco-patch-cases: the patch with swapped mask write logic failed for another reason"; tail -3 $(ECO)/cases/swapped.log; exit 1; \
 	fi
 
 # Apply the patch to the routed 1.0 database

@@ -299,9 +299,10 @@ class Function:
 class Signal:
     """A net of the patched layout, with the function that it carries."""
 
-    def __init__(self, net, function):
+    def __init__(self, net, function, negated=False):
         self.net = net
         self.function = function
+        self.negated = negated
 
 
 class CutPoints:
@@ -322,6 +323,7 @@ class CutPoints:
             if layout.is_combinational(driver[0]):
                 self.by_value.setdefault(self.values.value(bit), []).append(bit)
         self.moved = set()
+        self.register_inputs = {}
         self.count = 0
         self.roots_cut = 0
         self.fallbacks = 0
@@ -340,6 +342,63 @@ class CutPoints:
         net = f"{self.arguments.prefix}{re.sub(r'[^A-Za-z0-9_]', '_', found[0]).strip('_')}_Q"
         self.mask_registers[net] = found[0]
         return Signal(("new", net), Function(self.draw(key), support_bit(key)))
+
+    def instance(self, name):
+        """A layout instance by its name, a register's without the suffix."""
+        if name in self.layout.instances:
+            return self.layout.instances[name]
+        found = [found for found in self.layout.instances if found.split("$")[0] == name]
+        if len(found) != 1:
+            fail(f"points: {name} names no single instance of the layout")
+        return self.layout.instances[found[0]]
+
+    def net(self, name, pin):
+        """The layout net at an instance's pin, with the function that it carries."""
+        bit = self.layout.net_of(self.instance(name), pin)
+        if bit is None:
+            fail(f"points: pin {pin} of {name} is open")
+        return Signal(("layout", bit), Function(self.values.value(bit), self.values.support(bit)))
+
+    def find(self, function):
+        """A layout net that carries a function, else one that carries its inverse (negated), or None."""
+        found = sorted(self.roots(function), key=lambda item: item[1])
+        if not found:
+            return None
+        bit, inverted = found[0]
+        return Signal(("layout", bit), function, negated=inverted)
+
+    def cell(self, master, inputs, output=None):
+        """A new gate whose function follows from its Liberty view."""
+        library_cell = self.layout.library.cells.get(master)
+        if library_cell is None:
+            fail(f"points: no Liberty view of {master}")
+        if output is None:
+            output = library_cell.outputs()[0].name
+        names = [pin.name for pin in library_cell.inputs()]
+        if sorted(names) != sorted(inputs):
+            fail(f"points: {master} has the inputs {names}, not {sorted(inputs)}")
+        evaluate = compile_function(library_cell.pins[output].function, names)
+        value = evaluate([MASK & ~inputs[name].function.value if inputs[name].negated else inputs[name].function.value
+                          for name in names])
+        support = 0
+        for signal in inputs.values():
+            support |= signal.function.support
+        return self.gate(master, {pin: signal.net for pin, signal in inputs.items()}, output,
+                         Function(value, support), "logic")
+
+    def rewire(self, name, pin, signal):
+        """Connect a layout instance's input pin to a new signal."""
+        instance = self.instance(name)
+        bit = self.layout.net_of(instance, pin)
+        self.moved.add((instance.name, pin))
+        self.rewires.append({"instance": instance.name, "pin": pin, "net": signal.net, "old": bit})
+
+    def register_input(self, name, pin, signal):
+        """Give a new register's input pin a signal, which must carry the new netlist's function there."""
+        found = [found for found in self.added if found.split("$")[0] == name]
+        if len(found) != 1:
+            fail(f"points: {name} names no single new register")
+        self.register_inputs.setdefault(found[0], {})[pin] = signal
 
     def roots(self, function):
         """Layout nets that carry the function or its inverse and are no buffered copy of another."""
@@ -418,7 +477,7 @@ class CutPoints:
         if direct is not None:
             return direct
         if inverse is not None:
-            return self.gate(self.arguments.inverter, {"A": inverse.net}, "Y", kept)
+            return Signal(inverse.net, kept, negated=True)
 
         # Cut at the last register's outputs where the layout has no net of the AND
         self.fallbacks += 1
@@ -438,8 +497,30 @@ class CutPoints:
             both = self.gate(self.arguments.and_gate, {"A": both.net, "B": term.net}, "X", both.function & term.function, "logic")
         return self.gate(self.arguments.and_not, {"B_N": both.net, "A": mask.net}, "Y", kept, "logic")
 
+    def direct(self, signal):
+        """A signal in its own polarity, through an inverter where its net carries the inverse."""
+        if not signal.negated:
+            return signal
+        return self.gate(self.arguments.inverter, {"A": signal.net}, "Y", signal.function)
+
     def or_tree(self, signals):
-        """OR of many signals, in a tree of four-input gates."""
+        """OR of many signals, in a tree of four-input gates.
+
+        Signals whose nets carry their inverse are first combined by NAND gates, whose outputs are
+        the OR of the signals, so that they need no inverter."""
+        negated = [signal for signal in signals if signal.negated]
+        signals = [signal for signal in signals if not signal.negated]
+        for start in range(0, len(negated), 4):
+            group = negated[start:start + 4]
+            if len(group) == 1:
+                signals.append(self.direct(group[0]))
+                continue
+            function = group[0].function
+            for signal in group[1:]:
+                function = function | signal.function
+            master = {2: self.arguments.nand2, 3: self.arguments.nand3, 4: self.arguments.nand4}[len(group)]
+            pins = dict(zip("ABCD", [signal.net for signal in group]))
+            signals.append(self.gate(master, pins, "Y", function, "logic"))
         while len(signals) > 1:
             grouped = []
             for start in range(0, len(signals), 4):
@@ -508,6 +589,9 @@ def main():
     parser.add_argument("--or2", default="sg13g2_or2_1")
     parser.add_argument("--or3", default="sg13g2_or3_1")
     parser.add_argument("--or4", default="sg13g2_or4_1")
+    parser.add_argument("--nand2", default="sg13g2_nand2_1")
+    parser.add_argument("--nand3", default="sg13g2_nand3_1")
+    parser.add_argument("--nand4", default="sg13g2_nand4_1")
     parser.add_argument("--points", help="cut points of the patch")
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports that layout steps rewire")
     parser.add_argument("--expect", action="append", default=[], help="registers whose inputs may change")
@@ -645,6 +729,7 @@ def main():
         cut_rewires = kept_rewires
         while True:
             used = {item["net"][1] for item in cut_rewires}
+            used |= {signal.net[1] for pins in patch.register_inputs.values() for signal in pins.values()}
             for cell in cut_cells:
                 for pin, net in cell["connections"].items():
                     if net[0] == "new" and library.cells[cell["master"]].pins[pin].direction == "input":
@@ -805,6 +890,13 @@ def main():
                 driver = synth.drivers.get(net)
                 clock = {"pin": pin_name, "driver": driver[0].name if driver else None,
                          "driver_pin": driver[1] if driver else None}
+                continue
+            given = patch.register_inputs.get(name, {})
+            if pin_name in given:
+                signal = given[pin_name]
+                if synth_values.key(net) != (signal.function.value, signal.function.support):
+                    fail(f"points: the logic given to {name}/{pin_name} differs from the new netlist's")
+                connections[pin_name] = signal.net
                 continue
             if direction == "output":
                 if net in new_nets:

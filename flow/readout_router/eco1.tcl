@@ -410,8 +410,18 @@ repair_design
 
 # Repair setup on the new cells before routing, with margin, so that few paths are left late
 # once the wires are drawn
-set setup_margin $eco_placed_margin
-repair_setup_by_mode
+#
+# Only the cells of failing paths change: sized all together, the new cells would shrink where
+# the estimate gives them slack that the drawn wires take back.
+set scan_enable [get_ports scan_en]
+set test_mode [get_ports test_mode]
+set_case_analysis 0 $scan_enable
+foreach value {0 1} {
+    set_case_analysis $value $test_mode
+    repair_timing -setup -setup_margin $eco_placed_margin -few_cells
+}
+unset_case_analysis $test_mode
+unset_case_analysis $scan_enable
 foreach inst $freed {
     $inst setDoNotTouch 0
 }
@@ -511,6 +521,9 @@ proc routed_slack {} {
     foreach value {0 1} {
         set_case_analysis $value [get_ports test_mode]
         set setup [expr {min($setup, [sta::worst_slack -max])}]
+        if {!$value} {
+            puts [format "eco: setup TNS %.3f ns in mode func" [sta::total_negative_slack -max]]
+        }
     }
     unset_case_analysis [get_ports {scan_en test_mode}]
     return [list $setup $hold]
@@ -536,9 +549,14 @@ puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns after routing" $setup_sla
 #
 # The repair may resize start cells on those paths. Those cells are legalized with the new ones,
 # and every other start cell is held in place. Its margin is smaller than the flow's, so that it
-# works on the late paths alone.
-set eco_setup_margin 0.06
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+# works on the late paths alone, and it runs again, up to three rounds, while setup has less than
+# 0.12 ns: sign-off read the paths through the mask logic, whose 1.0 wires have slews of about
+# 1 ns, up to 0.1 ns later than this session does. Hold is repaired only where the ECO made it fail: the repair would otherwise pad every
+# 1.0 path that meets hold narrowly (about a hundred buffers), which the ECO has no cause to touch.
+set eco_setup_margin 0.2
+set eco_setup_goal 0.12
+set eco_repair_rounds 3
+for {set repair_round 1} {$repair_round <= $eco_repair_rounds && ($setup_slack < $eco_setup_goal || $hold_slack < 0.0)} {incr repair_round} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -546,7 +564,9 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     global_route -start_incremental
     set setup_margin $eco_setup_margin
     repair_setup_by_mode
-    repair_timing -hold -hold_margin $hold_margin
+    if {$hold_slack < 0.0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
 
     # Legalize the cells that the repair added or resized, with every other cell held
     set changed {}
@@ -604,7 +624,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     write_spef $build/12_eco.spef
     read_corner_parasitics $build/12_eco.spef
     lassign [routed_slack] setup_slack hold_slack
-    puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns after repair" $setup_slack $hold_slack]
+    puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns after repair round %d" $setup_slack $hold_slack $repair_round]
 }
 set new_names {}
 foreach inst [$block getInsts] {
