@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The readout request router is delivered as one hard macro, ``readout_router``, with four instances of the hardened station queue partition ``station_queue`` inside. You place it as a single block, feed it from the chip's TopMetal2 grid, and balance the chip's clock tree against the insertion delays given below. Every figure on this page comes from run r17 on commit 30f9ed2 unless its table names another run, and release 1.0 was signed off at that commit.
+The readout request router is delivered as one hard macro, ``readout_router``, with four instances of the hardened station queue partition ``station_queue`` inside. You place it as a single block, feed it from the chip's TopMetal2 grid, and balance the chip's clock tree against the insertion delays given below. Revision 1.1 is release 1.0 with the chamber mask ECO on its routed top, and the section "Revision 1.1" says what that changes for you. Every other figure on this page comes from run r17 on commit 30f9ed2, at which release 1.0 was signed off, unless its table names another run.
 
 Views
 -----
@@ -34,6 +34,19 @@ You build every view from the repository with ``make handoff`` into ``build/``. 
      - ``build/station_queue/station_queue_func.sdc``, ``_shift.sdc``
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C). The block's GDS holds the partitions' and the SRAMs' layouts, so you need no other GDS to stream out. The netlist instantiates ``station_queue`` four times and the SRAMs by their kit names.
+
+Revision 1.1
+~~~~~~~~~~~~
+
+Release 1.1 was signed off at commit fe2e02f (runs r21 and r22), and the figures of this section come from run r21. ``make handoff`` builds the views of the revision 1.1 block into ``build/readout_router_eco1/`` under the same file names as those of 1.0 in ``build/readout_router/``: GDS, abstract, Liberty at three corners, netlist, parasitics and the plain constraints of both modes. The partition's views are those of 1.0, which the ECO did not touch.
+
+What changes for you:
+
+- Registers. ``CHAMBER_MASK`` at 0x28 + S (S = 0 to 3) is new, and ``ID`` reads 0x52520002. Slow control must write the masks again after every core-side reset. The interface specification, sections "Revisions" and "Lookup and filter", gives the rest.
+- Timing views. Replace the block's Liberty views, netlist and parasitics with those of 1.1. Paths inside the block changed near the filter, the crossbar and the register file.
+- Pins. Nothing changes at the pins. The 1.1 abstract equals the 1.0 abstract byte for byte, so outline, pins, obstructions and supply straps are those of 1.0.
+- Clocks. The trunk and the regional gates are unchanged, and each gate's clock pin lies within 0.006 ns of its 1.0 latency at the slow corner and 0.002 ns at the fast one (run r21), so the insertion delays below hold for 1.1. Inside the block the latest ``core_clk`` leaf is 3.20 ns from the pin (1.0: 3.10 ns) and the domain's skew 0.590 ns (1.0: 0.488 ns), because the mask flops load the register region's leaves.
+- Timing at the block's pins. The 1.1 views are written as in 1.0, one corner a session, from the ECO'd layout. Setup inside the block is +0.166 ns and hold +0.059 ns by the sign-off command (1.0: +0.395 and +0.059 ns).
 
 Block abstract
 ~~~~~~~~~~~~~~

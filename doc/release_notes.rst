@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a per-station chamber disable mask (``CHAMBER_MASK`` at 0x28 + S, ``ID`` 0x52520002), so that slow control can keep the copies of a failing or noisy chamber out of its queue. It is made as an engineering change order on the routed 1.0 top, and was signed off at commit fe2e02f (runs r21 and r22). The station queue partition is that of release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL and testbench. ``eco/rtl.patch`` and ``eco/tb.patch`` change the 1.0 files in a copy under ``build/readout_router_eco1/src``. The 1.0 files stay as they are, and the 1.0 targets rebuild release 1.0 exactly, which ``make release10-layouts`` checks against the final DEFs of run r17.
+- Layout. ``scripts/eco_patch.py`` finds the patch from the 1.0 layout's netlist to the resynthesized netlist, with the cut points and the register logic that ``eco/chamber_mask_points.py`` gives, and ``flow/readout_router/eco1.tcl`` applies it to the routed 1.0 top: 434 cells added, among them the 32 mask flops, 14 removed, 35 resized and 12 moved of the 30,889 placed cells.
+- Views. The block's GDS, Liberty views, netlist and parasitics are renewed. Its abstract is the same as in 1.0, and nothing changes at the pins.
+- Constraints. ``make handoff`` now also writes plain SDC for each mode of the block, the 1.1 block and the partition, which a chip team's timer reads as it stands.
+- Coverage. The exclusion of the queue reader's spare refill is dropped at every level, because no exclusion can name that branch alone.
+
+What stayed
+~~~~~~~~~~~
+
+The ports, the pins, the outline, the partitions, the map SRAMs, the power grid, the clock trunk, the regional clock gates and every clock net above the tree's leaves are those of release 1.0.
+
+Sign-off
+~~~~~~~~
+
+One ``make signoff`` from a clean checkout of commit fe2e02f rebuilt release 1.0 at both levels with the final DEFs of run r17, made the ECO, and gave SIGNOFF PASS for ``station_queue``, ``readout_router`` and ``readout_router-eco1``, with every own check passing on the 1.0 and the ECO'd layout (run r21). The sign-off command with ``--release`` then passed for all three (run r22). The ECO'd block has +0.166 ns of setup and +0.059 ns of hold by the sign-off command, 12 placed cells moved (at most 617) and 1,494 signal nets rerouted (at most 1,636), and each regional gate's clock pin lies within 0.006 ns of its 1.0 latency. The README's targets table gives every figure of 1.1 beside that of 1.0.
+
+Known limits
+~~~~~~~~~~~~
+
+- The ``core_clk`` skew inside the block rose from 0.488 to 0.590 ns (limit 0.7 ns), because the mask flops load the register region's leaves.
+- The ECO repaired hold only where it failed, so the 1.0 paths that meet hold narrowly keep their 1.0 margins: +0.059 ns at the fast corner.
+- A mask write applies from a fixed decision edge after its acknowledgement (interface specification, section "Revisions"); slow control must write the masks again after every core-side reset.
+- The limits of release 1.0 below still hold: no metal fill, no test patterns, glitch power not simulated, and the chip's IR drop on top of the block's own.
+
 Release 1.0
 -----------
 

@@ -166,8 +166,48 @@ Each row is a run of the flow or of the sign-off command that decided something.
      - 9 edges, adjusted capacity only
      - 0
      - 558,425
+   * - r19
+     - 79c2e52 to 80982a9 and fe2e02f's work tree
+     - ECO
+     - the ECO stage on the routed 1.0 top: patches A to E, routing and repair R1 to R9; kept E with R9
+     - +0.166
+     - 0
+     - +0.059
+     - incremental, adjusted capacity only
+     - 0
+     - 565,530
+   * - r20
+     - 80982a9
+     - all three
+     - clean checkout, ``make signoff``: SIGNOFF PASS for both 1.0 levels, the ECO (R3) OPEN on 2,414 rerouted nets; stopped during the own checks
+     - +0.011
+     - 0
+     - +0.059
+     - incremental, adjusted capacity only
+     - 0
+     - 565,888
+   * - r21
+     - fe2e02f
+     - all three
+     - clean checkout, ``make signoff``, SIGNOFF PASS for ``station_queue``, ``readout_router`` and ``readout_router-eco1``, every own check PASS on both layouts
+     - +0.166 ECO'd top, +0.395 1.0 top
+     - 0
+     - +0.059
+     - incremental, adjusted capacity only
+     - 0
+     - 565,529 ECO'd top
+   * - r22
+     - fe2e02f
+     - all three
+     - ``--release`` on the build of r21, SIGNOFF PASS for all three
+     - +0.166 ECO'd top, +0.395 1.0 top
+     - 0
+     - +0.059
+     - incremental, adjusted capacity only
+     - 0
+     - 565,529 ECO'd top
 
 Records
 -------
 
-A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) *release flops for the read and neighbor gates* (r13), *the top signed off* (r14), *one make signoff from a clean checkout* (r15), *the sign-off bench reached inside the design* (r16), *release candidate signed off* (r17) and *release 1.0* (r18). runs/signoff.csv holds the figures that the sign-off command recorded.
+A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) *release flops for the read and neighbor gates* (r13), *the top signed off* (r14), *one make signoff from a clean checkout* (r15), *the sign-off bench reached inside the design* (r16), *release candidate signed off* (r17), *release 1.0* (r18), *the chamber mask ECO* (r19), *clean sign-off of the first ECO layout* (r20), *release 1.1 signed off* (r21) and *release 1.1* (r22). runs/signoff.csv holds the figures that the sign-off command recorded.
