@@ -195,5 +195,5 @@ Before design work the specification was checked against the requirements by wor
    * - H3
      - ``make signoff`` must stay one command from a clean checkout once the ECO is added.
      - minor
-     - ``make signoff`` rebuilds 1.0 at both levels, checks the 1.0 final DEFs against release 1.0, rebuilds the ECO and signs off all three configurations with every own check.
-     - The clean release run recorded in ``runs/``.
+     - ``make signoff`` rebuilds 1.0 at both levels, checks the 1.0 final DEFs against release 1.0, rebuilds the ECO and signs off all three configurations with every own check. The README says what it runs and how long the clean run and the release runs took.
+     - Run r21 (clean ``make signoff`` of commit fe2e02f, SIGNOFF PASS for all three, 9,633 s) and run r22 (``--release``, PASS for all three).

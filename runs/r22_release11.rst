@@ -21,3 +21,5 @@ The release bars differ from those of r21 as in release 1.0 (run r18):
 - The DRC ran the kit's 590 main rules without its extra rules, which the command leaves out of a release of over 10,000 cells. Run r21 ran all 862 rules with the extra sets at all three, with no violation. Density was not checked in either run.
 
 The ECO configuration's goals passed again at the release: 12 cells moved and 1,494 nets rerouted.
+
+CI (``.ci/run``) passed on a clean clone of commit 1ab4497, which adds only these records and documents to fe2e02f's files, with an empty HOME in 962 s.
