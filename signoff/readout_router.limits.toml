@@ -105,8 +105,8 @@ min = 99.0
 figure = "bench_latency_cycles"
 max = 10
 
-# Frozen outline: 1,685.28 x 4,407.48 um, the partition column at 52% utilization with its
-# 20 um channels, the 540 um spine and the east channel.
+# Frozen outline of revision 2.0: 1,615.20 x 4,286.52 um, the column of 2.0 partitions with its
+# 20 um channels, the 500 um spine and the east channel (1.0 and 1.1: 1,685.28 x 4,407.48 um).
 [[goal]]
 figure = "die_area_um2"
-max = 7427838
+max = 6923588

@@ -39,7 +39,9 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
-# Frozen outline: 1,084.8 x 1,081.08 um, from 52% utilization of the area beside the queue SRAMs.
+# Frozen outline of revision 2.0: 1,054.56 x 1,050.84 um, re-derived from 52% utilization of the
+# area beside the queue SRAMs once each staging entry has its own clock gate (1.0 and 1.1: 1,084.8 x
+# 1,081.08 um).
 [[goal]]
 figure = "die_area_um2"
-max = 1172756
+max = 1108174
