@@ -78,23 +78,23 @@ unit-entry-gates-cases:
 #
 # The top's testbench with a probe on every regional clock gate and on every staging entry gate,
 # run on the RTL. The sign-off bench may not reach inside the design, so the probes are built only
-# into this bench. Each run ends with a line that sums up its entry gate checks.
+# into this bench. Each run ends with lines that sum up its entry gate and FIFO gate checks.
 GATE_BENCH := $(BUILD)/tb/gates
 GATE_RUNS := workload latency idle reset_core reset_rd reset_neighbor reset_cfg full flow filter map override
 
-.PHONY: gate-activity gate-activity-cases gate-activity-busy-case gate-activity-entry-case
+.PHONY: gate-activity gate-activity-cases gate-activity-busy-case gate-activity-entry-case gate-activity-slot-case
 gate-activity:
 	@GATE_PROBES=1 TB_OPT=-O0 TB_BUILD=$(GATE_BENCH) tb/run.sh $(GATE_RUNS)
-	@for run in $(GATE_RUNS); do \
-		summary=$$(grep -h '^- entry gates:' $(GATE_BENCH)/$$run.log); \
+	@for run in $(GATE_RUNS); do for kind in entry fifo; do \
+		summary=$$(grep -h "^- $$kind gates:" $(GATE_BENCH)/$$run.log); \
 		case "$$summary" in \
 			*" 0 failures") echo "$$run: $${summary#- }" ;; \
-			*) echo "$@: $$run has no clean entry gate summary, see $(GATE_BENCH)/$$run.log"; exit 1 ;; \
+			*) echo "$@: $$run has no clean $$kind gate summary, see $(GATE_BENCH)/$$run.log"; exit 1 ;; \
 		esac; \
-	done
+	done; done
 	@echo "$@: PASS"
 
-gate-activity-cases: gate-activity-busy-case gate-activity-entry-case
+gate-activity-cases: gate-activity-busy-case gate-activity-entry-case gate-activity-slot-case
 
 # The idle run must fail on a copy of the RTL whose partition reports busy at every edge
 GATE_CASE := $(BUILD)/tb/gates_busy_stuck
@@ -135,3 +135,24 @@ gate-activity-entry-case:
 		grep '^ERROR' $$log | sed 's/.* port entry gate station[0-9]* chamber [0-9]* entry [0-9]* //' | sort | uniq -c; \
 	done
 	@echo "$@: only the entry gate checks failed, as they must"
+
+# The idle run must fail on a copy of the RTL whose gate of lane 1 slot 2 is held open, and only on
+# the lane FIFO gate checks for that slot. The gate then pulses at every crossbar edge, the edges
+# in reset included, while the idle run offers no word at all.
+GATE_SLOT_CASE := $(BUILD)/tb/gates_slot_open
+gate-activity-slot-case: CASE_COMMAND = GATE_PROBES=1 TB_OPT=-O0 TB_BUILD=$(GATE_SLOT_CASE)/build TB_RTL=$(GATE_SLOT_CASE)/rtl \
+	tb/run.sh idle
+gate-activity-slot-case: CASE_REPORT = $(GATE_SLOT_CASE)/run.log
+gate-activity-slot-case: CASE_EXPECTED = port fifo gate lane 1 slot 2 expected no pulse (
+gate-activity-slot-case: CASE_INPUT = a lane FIFO slot gate whose enable is held at 1
+gate-activity-slot-case:
+	@rm -rf $(GATE_SLOT_CASE) && mkdir -p $(GATE_SLOT_CASE)/rtl && cp rtl/*.sv $(GATE_SLOT_CASE)/rtl/
+	@sed -i 's/\.enable(offer\[l\] &&/.enable((l == 1 \&\& i == 2) || offer[l] \&\&/' $(GATE_SLOT_CASE)/rtl/fanout_xbar.sv
+	@grep -q '\.enable((l == 1 && i == 2) || offer\[l\] &&' $(GATE_SLOT_CASE)/rtl/fanout_xbar.sv
+	$(expect_failure)
+	@log=$(GATE_SLOT_CASE)/build/idle.log; \
+	if grep '^ERROR' $$log | grep -v -q ' port fifo gate lane 1 slot 2 '; then \
+		echo "$@: idle also failed on other checks, see $$log"; exit 1; \
+	fi; \
+	grep -h -e '^- fifo gate lane 1 slot 2:' -e '^- fifo gates:' $$log | sed 's/^- //'
+	@echo "$@: only the gate of lane 1 slot 2 failed, as it must"
