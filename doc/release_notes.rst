@@ -9,31 +9,153 @@ Release 2.0 is signed off at commit cf4dde9 (run r27). It keeps the function of 
 What changed
 ~~~~~~~~~~~~
 
-- RTL. Each staging entry of the partition, each lane FIFO slot and each neighbor FIFO entry is clocked through a clock gate of its own below its regional gate, which opens only in a cycle that may write it, in place of a recirculating multiplexer for every bit. The history of the last 16 requests keeps its enables (specification, section "Revision 2.0: entry clock gates"). The staging read takes 16 places, the four past the last entry tied to zero, so that the RTL holds no unknown value for read indexes that never occur. The chamber masks of release 1.1 are part of the RTL, and the ECO configuration and its stage have left the main line.
-- Power. The block's standard-cell power in the load window fell from 141.29 to 67.7 mW (runs r23 and r27), and the idle share is 7.5% (limit 15%). In the workload run the block takes 50.5 mW with its SRAMs (1.1: 101.7 mW).
-- Outline. The partition is 1,054.56 x 1,050.84 um (1.1: 1,084.8 x 1,081.08 um) and lands at 51.4%. The spine is 500 um wide (1.1: 540 um), and the block is 1,615.20 x 4,286.52 um (1.1: 1,685.28 x 4,407.48 um). Pin names, their edges and their order along each edge are those of 1.1, and their positions follow the new outline.
+- RTL. Each staging entry of the partition, each lane FIFO slot and each neighbor FIFO entry is clocked through a clock gate of its own below its regional gate, which opens only in a cycle that may write it, in place of a recirculating multiplexer for every bit. The history of the last 16 requests keeps its enables (specification, section "Revision 2.0: entry clock gates"). The change followed run r23, whose breakdown of 1.1's full-load power by group gave 40.4% to the clock network, four fifths of it the partitions' own trees, and 37.0% to the staging entries, 77% between them. Each of a partition's 3,072 staging flops had a recirculating multiplexer and a clock pin that toggled on every edge while the station's gate was open.
+- Staging read. At commit cf4dde9 the staging read takes 16 places, the four past the last entry tied to zero, so that the RTL holds no unknown value for read indexes that never occur. The partition's own equivalence check gave no answer while the RTL left x there (design review, item K13).
+- Chamber masks. The masks of release 1.1 are part of the RTL, and the ECO configuration and its stage have left the main line.
+- Power. The block's standard-cell power in the load window fell from 141.29 to 67.7 mW (runs r23 and r27, both measured by ``make power-breakdown``), and the idle share is 7.5% (limit 15%). In the workload run the block takes 50.5 mW with its SRAMs (1.1: 101.7 mW).
+- Outline. The partition is 1,054.56 x 1,050.84 um (1.1: 1,084.8 x 1,081.08 um) and lands at 51.4%. The spine is 500 um wide (1.1: 540 um), set at global route, and the block is 1,615.20 x 4,286.52 um (1.1: 1,685.28 x 4,407.48 um). Pin names, their edges and their order along each edge are those of 1.1, and their positions follow the new outline.
 - Spare cells. Both levels hold clusters of spare inverters, NAND2, NOR2, multiplexers, scan flops and clock gates for a later metal-only ECO, 1,125 cells in the whole block with their ties, in no scan chain.
 - Views. Every view is new: GDS, abstract, Liberty at three corners, netlist, parasitics and the plain constraints of each mode. The partition's timing views now take the corner's scale on their extracted capacitance, as the top's do.
-- Earlier releases. ``make release-build-1.0`` and ``make release-build-1.1`` rebuild the layouts of those releases from their commits; release 1.1's rebuild gave its signed-off DEFs (run r24).
+- Earlier releases. ``make release-build-1.0`` and ``make release-build-1.1`` extract commit 30f9ed2 or fe2e02f into ``build/releases/`` and build its layouts there with that commit's own Makefile. ``make release-layouts-1.1`` compares the final DEFs with those of run r21, and they are equal (run r24).
 
 What stayed
 ~~~~~~~~~~~
 
-The function, the registers, the ports, their edges and order, the SRAMs and their orientation, the power grid plan, the clock trunk plan and the regional gates with their enables are those of release 1.1.
+The function, the registers (``ID`` 0x52520002 included), the ports, their edges and order, the SRAMs and their orientation, the power grid plan, the clock trunk plan and the regional gates with their enables are those of release 1.1. The locked testbench of release 1.1 passes unchanged on the 2.0 RTL and netlists at both levels.
 
 Sign-off
 ~~~~~~~~
 
-One ``make signoff`` from a clean checkout of commit cf4dde9 gave SIGNOFF PASS for ``station_queue`` (setup +0.380 ns, hold +0.073 ns) and ``readout_router`` (setup +0.304 ns, hold +0.100 ns), with DRC 0 on 862 rules and LVS clean at both levels, and every own check passed. ``--release`` passed at both levels on the same build (run r27). An earlier clean run at commit 8d5a5cf (run r25) had failed the block on one fanout item, and the faults found after it are in run r26.
+One ``make signoff`` from a clean checkout of commit cf4dde9, with an empty ``build/`` and an empty HOME, gave SIGNOFF PASS for ``station_queue`` (setup +0.380 ns, hold +0.073 ns) and ``readout_router`` (setup +0.304 ns, hold +0.100 ns), with DRC 0 on 862 rules and LVS clean at both levels, and every own check passed. ``--release`` passed at both levels on the same build (run r27), and ``signoff/pending`` is empty. An earlier clean run at commit 8d5a5cf (run r25) had failed the block on one fanout item, and the faults found after it are in run r26.
+
+Figures
+~~~~~~~
+
+The table gives every target with the figures of releases 2.0 and 1.1, and those of release 1.0 where they differed. The 1.1 figures are from run r21 unless a cell names another run.
+
+.. list-table:: Targets against release 2.0 (run r27, commit cf4dde9) and release 1.1 (run r21, commit fe2e02f)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 2.0
+     - 1.1
+   * - Track-finder pins to queued request, no contention
+     - at most 10 core cycles
+     - 9 (all eight chambers), testbench ``latency``
+     - 9 (all eight chambers)
+   * - Station port drain with every queue loaded
+     - at least 99%
+     - 100%, testbench ``workload``
+     - 100%
+   * - Full-load standard-cell power of the whole block, load window, typical corner
+     - at most 120 mW
+     - 67.7 mW (top 24.4 mW and 4 x 10.8 mW)
+     - 141.29 mW (top 30.07 mW and 4 x 27.81 mW, run r23)
+   * - Idle standard-cell power over full load
+     - at most 15%
+     - 7.5% (5.11 of 67.74 mW)
+     - 3.5% (4.99 of 141.29 mW)
+   * - Partition sign-off
+     - SIGNOFF PASS
+     - PASS: setup +0.380 ns, hold +0.073 ns, DRC 0, LVS clean
+     - PASS (the 1.0 partition): setup +0.324 ns, hold +0.077 ns, DRC 0, LVS clean
+   * - Block sign-off
+     - SIGNOFF PASS
+     - PASS: setup +0.304 ns, hold +0.100 ns, DRC 0, LVS clean
+     - PASS (``readout_router-eco1``): setup +0.166 ns, hold +0.059 ns, DRC 0, LVS clean
+   * - Release bars
+     - SIGNOFF PASS with ``--release``
+     - PASS at both levels
+     - PASS for all three configurations, run r22
+   * - Setup and hold flat with the four partitions, slow and fast, flow's extraction / sign-off extraction
+     - at least 0
+     - setup +0.263 / +0.292 ns, hold +0.086 / +0.084 ns
+     - setup +0.203 / +0.164 ns, hold +0.052 / +0.059 ns
+   * - Chamber mask paths, flat, setup slow / hold fast
+     - at least 0
+     - +0.855 / +0.176 ns
+     - +0.203 / +0.183 ns (1.1 layouts rebuilt, run r24); 1.0 had no mask flops
+   * - Outline, partition / block (locked die area goals as maxima)
+     - at most 1,172,756 / 7,427,838 um²
+     - 1,108,174 / 6,923,587 um² (1,054.56 x 1,050.84 / 1,615.20 x 4,286.52 um)
+     - 1,172,756 / 7,427,838 um² (1,084.8 x 1,081.08 / 1,685.28 x 4,407.48 um)
+   * - Partition utilization, final
+     - 52% within 2 points
+     - 51.4%
+     - 52.0%
+   * - Channels between partitions
+     - at most 30 um
+     - 20 um
+     - 20 um
+   * - Block pin to latest leaf, ``core_clk`` / ``rd_clk``, flat, slow
+     - 5.1 / 4.6 ns
+     - 3.10 / 1.95 ns
+     - 3.20 / 2.53 ns
+   * - Partition port to latest leaf, ``core_clk`` / ``rd_clk``, each of the four, slow
+     - at most 2.7 ns
+     - 1.05 to 1.06 / 0.56 to 0.57 ns
+     - 0.85 to 0.87 / 0.43 to 0.45 ns
+   * - Skew per domain, flat, ``core_clk`` / ``rd_clk``
+     - at most 0.7 ns
+     - 0.549 / 0.215 ns
+     - 0.590 / 0.353 ns (1.0: 0.488 / 0.353 ns)
+   * - Skew within each partition, ``core_clk`` / ``rd_clk``
+     - at most 0.5 ns
+     - 0.202 / 0.023 ns
+     - 0.141 / 0.051 ns
+   * - Regional gate clock pins from the block pin, slow
+     - at most 1.5 ns (plan 1.2)
+     - 1.04 to 1.32 ns (``core_clk``), 0.77 to 0.81 ns (``rd_clk``)
+     - 1.06 to 1.23 ns (``core_clk``), 0.84 to 1.13 ns (``rd_clk``)
+   * - Flops behind a regional gate
+     - at least 90%
+     - 97.2% (19,853 of 20,425), 384 staging and 32 top entry gates behind them
+     - 97.2% (19,853 of 20,425)
+   * - Static IR drop per level
+     - 1.5% each
+     - block 0.078%, partition 0.031%
+     - block 0.100%, partition 0.048%
+   * - Mutants caught, block, general / control
+     - 26 of 30 / 14 of 20
+     - 29 of 30 / 20 of 20 by the sign-off bench; the survivor is ``u_xbar.busy`` stuck at 0, as in 1.0
+     - 29 of 30 / 20 of 20 with the gate activity bench (r21)
+   * - Mutants caught, partition, general / control
+     - 26 of 30 / 14 of 20
+     - 30 of 30 / 20 of 20 with the gate activity bench; 29 of 30 / 19 of 20 by the sign-off bench alone
+     - as 1.0 (the partition was unchanged): 28 of 30 / 20 of 20
+   * - Coverage, lines / branches, block / partition
+     - 90%
+     - 99.7% / 99.5% and 98.6% / 98.2%, with no exclusion
+     - 99.7% / 99.5% and 98.6% / 98.2%, with no exclusion
+   * - Placed cells of the whole block, fill and spares aside
+     - about 77,000 and 12 SRAMs
+     - 77,980 (55,794 without buffers, delay cells and ties), 12 SRAMs; +1.3% on the plan
+     - 97,501 (75,565 without buffers, delay cells and ties), 12 SRAMs
+   * - Spare cells, whole block, with their ties
+     - about 1% of the cells
+     - 1,125 (825 spares and 300 tie cells): 405 at the top and 180 in each partition
+     - none
+   * - Partition cells at ``STAGE_DEPTH`` 12, synthesized
+     - plan 15,500
+     - 8,486
+     - 12,981
+   * - Block's own cells, synthesized
+     - plan 15,000, bar 30,000
+     - 17,366
+     - 21,354 for the patched RTL
 
 Known limits
 ~~~~~~~~~~~~
 
-- Routing makes the block's latest paths late, and the top relies on one or more rounds of routed repair.
-- The ``core_clk`` skew is 0.549 ns, under its limit of 0.7 ns but above release 1.0's 0.488 ns.
-- The gates of the lane FIFO slots and the neighbor FIFO entries have no activity test of their own.
-- The staging entries remain the largest group of the full-load power (20.8 mW), now mostly their data pins.
-- The limits of release 1.0 still hold: no metal fill, no test patterns, glitch power not simulated, and the chip's IR drop on top of the block's own.
+- Routing makes the block's latest paths late, so the top relies on its routed repair. In run r27 the block came out of routing at -0.191 ns, its worst endpoint in lane 1's word register behind the map SRAM's read, and one round of routed repair took it to +0.296 ns (flow's extraction). In run r25 the history's key compare came out at -0.654 ns and took three rounds. The history keeps its enables, because its writes are decided by that compare.
+- The ``core_clk`` skew of 0.549 ns is under its limit of 0.7 ns but above release 1.0's 0.488 ns. Its earliest leaves are the queue SRAM clock pins of ``u_station3``, whose regional gate hangs one trunk level nearer the root.
+- The gates of the lane FIFO slots and the neighbor FIFO entries at the top have no activity test of their own. The gate activity bench watches the regional gates and the partitions' 384 staging entry gates, and the unit testbench covers the staging FIFO, but a slot gate that opened on every edge would change no port and no register.
+- The staging entries still take about a third of the block's power at full load (20.8 mW, 30.7% in run r27's power breakdown). With no multiplexer in front of them, every request bit reaches the data pins of all 96 entries of a partition, whose flops draw internal power on each data edge.
+- Spare cells are an exception to the rule that every cell serves the function, kept for a later metal-only ECO, and their use is not exercised.
+- Coverage counts the spare refill of the queue reader's output buffer as uncovered (two branch points and two lines at each level). No input can reach it, because a read issues only with room for its word, and an exclusion cannot name that branch alone.
+- Cell counts are off the plan and are neither padded nor cut: the partition's 8,486 synthesized cells against 15,500 at the largest staging depth allowed, and the block's own 17,366 against 15,000 under its bar of 30,000.
+- The limits of release 1.0 still hold: no metal fill and no density check, no test patterns (scan shift is simulated through every chain, but no ATPG was run), glitch power not simulated, the chip's IR drop on top of the block's own, and only the sign-off bench counting at a release, because the gate activity bench's probes reach inside the design.
 
 Release 1.1
 -----------
@@ -57,7 +179,7 @@ The ports, the pins, the outline, the partitions, the map SRAMs, the power grid,
 Sign-off
 ~~~~~~~~
 
-One ``make signoff`` from a clean checkout of commit fe2e02f rebuilt release 1.0 at both levels with the final DEFs of run r17, made the ECO, and gave SIGNOFF PASS for ``station_queue``, ``readout_router`` and ``readout_router-eco1``, with every own check passing on the 1.0 and the ECO'd layout (run r21). The sign-off command with ``--release`` then passed for all three (run r22). The ECO'd block has +0.166 ns of setup and +0.059 ns of hold by the sign-off command, 12 placed cells moved (at most 617) and 1,494 signal nets rerouted (at most 1,636), and each regional gate's clock pin lies within 0.006 ns of its 1.0 latency. The README's targets table gives every figure of 1.1 beside that of 1.0.
+One ``make signoff`` from a clean checkout of commit fe2e02f rebuilt release 1.0 at both levels with the final DEFs of run r17, made the ECO, and gave SIGNOFF PASS for ``station_queue``, ``readout_router`` and ``readout_router-eco1``, with every own check passing on the 1.0 and the ECO'd layout (run r21). The sign-off command with ``--release`` then passed for all three (run r22). The ECO'd block has +0.166 ns of setup and +0.059 ns of hold by the sign-off command, 12 placed cells moved (at most 617) and 1,494 signal nets rerouted (at most 1,636), and each regional gate's clock pin lies within 0.006 ns of its 1.0 latency. The figures table of release 2.0 above gives every figure of 1.1 beside that of 2.0, with 1.0's where it differed.
 
 Known limits
 ~~~~~~~~~~~~
@@ -98,6 +220,11 @@ Contents
      - ``runs/``
 
 ``make handoff`` builds the views that chip integration needs: the block's GDS, netlist, parasitics, abstract LEF and Liberty views at the slow, typical and fast corners, and the same for the partition. The integration notes describe them.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was ready to freeze at commit a2930ed. From then on an RTL change needs a reason from a report, a review or a failing test. Before release 1.0, commit 5f653b2 gave the station read gates and the neighbor gates a release flop each, because the unit testbench of the clock control failed on their reset term (design review, item R3). The later changes are the chamber masks of release 1.1 and, in release 2.0, the entry gates and the 16-place staging read, each given under its release.
 
 Sign-off
 ~~~~~~~~
