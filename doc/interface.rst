@@ -6,7 +6,7 @@ The readout request router takes candidate segments from the sector's track find
 Revisions
 ---------
 
-This page describes revisions 1.1 and 2.0, which have the same function, registers and ports. ``ID`` names the function, so slow control tells revision 1.0 from the later ones by it, but not 1.1 from 2.0.
+This page describes revisions 1.1, 2.0 and 2.1. Revisions 1.1 and 2.0 have the same function, registers and ports. Revision 2.1 adds the ``LANE_DISABLE`` register and is made on the spare cells of 2.0, in metal only. ``ID`` names the function, so slow control tells 1.0, 2.1 and the pair 1.1 and 2.0 apart by it, but not 1.1 from 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,11 @@ This page describes revisions 1.1 and 2.0, which have the same function, registe
    * - 2.0
      - 0x52520002
      - no change of function: clock gates below the regional gates for lower power, a smaller outline and spare cells
+   * - 2.1
+     - 0x52520003
+     - a disable bit per lane (``LANE_DISABLE``), made in metal on the spare cells of 2.0
 
-With every ``CHAMBER_MASK`` at 0, which is their reset value, revision 1.1 behaves exactly as revision 1.0 apart from ``ID``. The ports are the same in all three revisions. Revision 2.0 has a new outline, so its pin positions and its timing views differ (see the integration notes).
+With every ``CHAMBER_MASK`` at 0, which is their reset value, revision 1.1 behaves exactly as revision 1.0 apart from ``ID``. With ``LANE_DISABLE`` at 0, its reset value, revision 2.1 behaves exactly as 2.0 apart from ``ID``. The ports are the same in all four revisions. Revision 2.0 has a new outline, so its pin positions and its timing views differ (see the integration notes). Revision 2.1 keeps the outline, pins and pin positions of 2.0, and its timing views are renewed.
 
 Clocks and resets
 -----------------
@@ -101,7 +104,7 @@ A reset of one domain alone has these effects:
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Every register is set to its reset value (``RUN`` falls, counters clear, the chamber masks clear, the history empties). Candidates in the lanes and requests in the lane FIFOs are lost and not counted. Every station queue, staging FIFO and neighbor FIFO is emptied, and the station ports' ``stN_valid`` and ``cfg_ack`` fall within three edges of their own clocks. The map SRAM contents are kept.
+     - Every register is set to its reset value (``RUN`` falls, counters clear, the chamber masks and lane disables clear, the history empties). Candidates in the lanes and requests in the lane FIFOs are lost and not counted. Every station queue, staging FIFO and neighbor FIFO is emptied, and the station ports' ``stN_valid`` and ``cfg_ack`` fall within three edges of their own clocks. The map SRAM contents are kept.
    * - ``rd_rst_n``
      - Every station queue and staging FIFO is emptied and ``stN_valid`` falls at once. Copies already in a station's output register, staging FIFOs or queues when its core side enters reset are lost without a count. Copies that the crossbar offers to a station while its core side is held in reset are dropped and counted in ``DROP_STATION_RESET``. Requests in the lanes and lane FIFOs are kept.
    * - ``nbrw_rst_n``, ``nbre_rst_n``
@@ -227,7 +230,7 @@ Candidate ports
      - ``nbrw_clk``, ``nbre_clk``
      - sampled at each rising edge of the neighbor's own clock
 
-There is no backpressure on any candidate port. A candidate can be sent in every cycle of its clock. While ``RUN`` is 0, candidates are ignored and not counted, and neighbor FIFO entries are read out and discarded.
+There is no backpressure on any candidate port. A candidate can be sent in every cycle of its clock. While ``RUN`` is 0, candidates are ignored and not counted, and neighbor FIFO entries are read out and discarded. In revision 2.1 the same holds for the candidates of one lane while its ``LANE_DISABLE`` bit is 1 (see Lane disable below).
 
 A neighbor candidate is written into an 8-entry FIFO on its own clock and read into its lane on ``core_clk``. The core side reads one entry in every core cycle, faster than the neighbor can write. The write side sees a read only after the pointer has crossed both ways through three-flop synchronizers, about six ``nbrw_clk`` cycles, so it sees at most 7 entries, and the FIFO cannot fill. If it ever did, the new candidate would be dropped without a count, and the testbench asserts that this never happens.
 
@@ -271,6 +274,16 @@ Chamber masks (revision 1.1). Bit c of ``CHAMBER_MASK`` register S disables cham
 The masks can be written at any time, with ``RUN`` at 1 or 0. The register port performs the write at one core edge, W. Counting the rising edges of ``core_clk`` after the rising edge of ``cfg_clk`` that takes the access (the first at which ``cfg_req`` is sampled 1 with ``cfg_ack`` at 0), W is the fourth, unless a map command is still running. A ``core_clk`` edge at the same instant as that ``cfg_clk`` edge is not counted. ``cfg_ack`` rises at the third rising edge of ``cfg_clk`` after W. A request decided at edge W or earlier uses the old masks, and a request decided at edge W + 1 or later the new ones. A request whose lane samples it at the pin at core edge W - 3 or earlier is therefore decided with the old masks, and one sampled at W - 2 or later with the new ones. Every request decided after ``cfg_ack`` rises has the new masks. In silicon each of the two synchronizers on the way can take one edge more, so W can come one ``core_clk`` edge later and ``cfg_ack`` one ``cfg_clk`` edge later. While a map command is still running, which happens only after a ``cfg_rst_n`` cut one off, the write waits for it and W comes later.
 
 A core-side reset (``core_rst_n``) clears every mask. The register port is held in reset with the core side, so a write issued during the reset is not taken. If ``cfg_req`` is still 1 when the port leaves reset, the access is taken then as a new one and the mask is written after the reset. A write that the reset cuts off after it was taken is lost with the other register values, and is taken again only if ``cfg_req`` is still 1 when the port leaves reset. The register port enters reset up to two ``cfg_clk`` edges after ``core_rst_n`` falls, so ``cfg_ack`` can still rise for a write whose mask the reset has already cleared. After any core-side reset, which ``RUN`` at 0 shows, slow control must therefore write the masks again.
+
+Lane disable (revision 2.1). Bit L of ``LANE_DISABLE`` takes lane L out of service: 0 and 1 are the track-finder lanes (``tf0``, ``tf1``), 2 the west and 3 the east neighbor lane. While the bit is 1 the lane ignores its candidates exactly as every lane does while ``RUN`` is 0. A candidate on a track-finder lane is not sampled. A neighbor lane still reads one FIFO entry per core cycle and discards it, so its FIFO drains as usual. A disabled lane's candidates make no request and are counted in no register, and they open neither the lane's clock gate nor any gate behind it. The other lanes, the filter, the history, the counters, the crossbar and the stations run as before. A lane takes candidates only while ``RUN`` is 1 and its bit is 0.
+
+The register can be written at any time, with ``RUN`` at 1 or 0. The write takes effect at core edge W, the same edge as for a ``CHAMBER_MASK`` write (see Chamber masks above). A candidate is judged at its lane's edge 1: for a track-finder lane the core edge that samples it at the pin, for a neighbor lane the core edge that reads its entry out of the FIFO. A candidate whose edge 1 is W or earlier is judged with the old value, and one whose edge 1 is W + 1 or later with the new value. For a neighbor candidate the edge at which it is read out follows its sampling at the ``nbrw`` or ``nbre`` pin by the FIFO's crossing, so the rule for it counts from the read-out edge, not from the pin. Every candidate sampled at the pin after ``cfg_ack`` rises for the write is judged with the new value.
+
+Disabling a lane stops only the candidates that it has not yet taken. Candidates that the lane took at edge W or earlier finish the lookup and the filter decision, and their requests are pushed, sent and queued as before. Requests already in the lane FIFO, the staging FIFOs or the queues are sent as before. Entries in a neighbor FIFO that are read out at edge W + 1 or later are discarded, and so are entries written while the lane is disabled. Enabling a lane again takes candidates from edge W + 1 of that write, and nothing discarded before is replayed. The history keeps the keys pushed before the disable, so a copy of such a key taken after the lane is enabled again is a duplicate within the usual 255 edges.
+
+A disabled lane's candidates still open these gates: on a neighbor lane, the write side's storage gate (``nbrw`` or ``nbre``) and the clock gate of the FIFO entry that each candidate is written to, because the FIFO is still written. A track-finder lane opens no gate. In both cases the lane's own gate, the filter, crossbar and station gates stay closed for its candidates.
+
+Only ``core_rst_n`` clears ``LANE_DISABLE``, together with every other register. ``rd_rst_n``, ``nbrw_rst_n``, ``nbre_rst_n`` and ``cfg_rst_n`` alone leave it unchanged. A ``cfg_rst_n`` that cuts off a write to it may or may not let the write take effect, as for every register. The register port accepts no access while the logic behind it is in reset (see Clocks and resets): a write issued then is not taken, and one still requested when the port leaves reset is taken then as a new access. After any core-side reset, which ``RUN`` at 0 shows, slow control must write ``LANE_DISABLE`` again with the chamber masks.
 
 Where two copies of one key reach the filter at different edges, the earlier one is kept. Where they are decided at the same edge, the lower-numbered lane's copy is kept. For copies on a neighbor lane and a track-finder lane the order in which they reach the filter depends on the neighbor clock's phase and is free.
 
@@ -387,8 +400,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
    * - 0x00
      - ``ID``
      - R
-     - 0x52520002
-     - 31:0 constant, 0x52520001 in revision 1.0
+     - 0x52520003
+     - 31:0 constant, 0x52520001 in revision 1.0 and 0x52520002 in revisions 1.1 and 2.0
    * - 0x01
      - ``CTRL``
      - RW
@@ -469,6 +482,11 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
      - RW
      - 0
      - 7:0 chamber c of station S disabled where bit c is 1 (revision 1.1)
+   * - 0x2C
+     - ``LANE_DISABLE``
+     - RW
+     - 0
+     - 3:0 lane L ignores its candidates where bit L is 1 (revision 2.1)
 
 Counters saturate at 0xFFFF. A counter counts every drop of its cause, and several copies dropped in one cycle add up. A write to a counter sets it to the drops counted in that same cycle, so that no drop is lost.
 

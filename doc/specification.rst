@@ -616,6 +616,55 @@ Both levels hold spare cells for a later metal-only ECO, about 1% of their cells
 
 Every spare input is tied low by the cluster's own ``sg13g2_tielo`` cells, eight inputs at most on each. That holds a spare flop in reset with its clock at 0 and a spare gate closed. Outputs are left open, and no spare is in a scan chain. Spare names start with ``spare_``, and the cell count, the gated-flop share and the scan checks count them apart. Their power is leakage only and stays inside the measured figures. The requirements ask that every cell serve the function, and the spares are the one exception, kept for the ECO that may be needed.
 
+``ID`` is a constant in the register file, so synthesis absorbs it into the read logic, and a metal-only revision must rebuild each bit that it changes from spare cells. The next base-layer revision can make ``ID`` changeable in one metal layer instead. Each ``ID`` bit would then be driven by a tie cell of its own (``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a 0), placed beside the read multiplexer and marked ``dont_touch`` so that optimization keeps it and does not fold the constant back into the logic. A later revision then flips a bit by reconnecting it from its tie cell to one of the other value in a single metal layer (Metal1 or Metal2), with no gate changed. Revision 2.1 makes no such change.
+
+Revision 2.1: lane disable
+--------------------------
+
+Revision 2.1 adds ``LANE_DISABLE`` (0x2C), one bit per lane, so that slow control can take a track-finder lane or a neighbor link that sends junk out of service without stopping the others, and makes ``ID`` read 0x52520003. The register and its edges are given in the interface specification, sections "Lookup and filter" and "Registers". The revision is an engineering change order in metal only on the routed 2.0 top: its base layers, cells and places are those of 2.0, and only the spare cells of 2.0 and wiring carry the change. The partition is not changed.
+
+Function
+~~~~~~~~
+
+In the RTL each lane's ``run`` input becomes ``RUN`` and not the lane's bit. A lane uses ``run`` only where it samples a candidate at edge 1 (``cand_valid && run``), so a disabled lane behaves as every lane does while ``RUN`` is 0: it takes no candidate, counts none, and its busy flag and with it its own clock gate stay closed for its candidates. A neighbor link reads its FIFO whatever ``run`` is, so its entries are still read out and discarded. The four register flops are written like ``CTRL`` in the register file, on the register region's gated clock, reset by the core-side reset, and read back at 0x2C in bits 3:0.
+
+Where each lane is gated
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis merged ``cand_valid && run`` into one gate per lane, which takes ``RUN`` from the RUN flop through two buffers (lanes 0 and 3) or its complement from the flop's second output (lanes 1 and 2). The ECO moves only that gate's ``RUN`` input to a spare NOR2 or NAND2 that adds the lane's bit. The candidate pins' paths, which are timed at the pin against their clocks, keep their 2.0 wiring, so the change costs them nothing. The ``RUN`` path has slack to spare, since ``RUN`` comes from a register on ``core_clk``. Lane 3's gate is 1.1 mm south of the register file, so its signal is repeated by one inverter in each of three clusters on the way.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes 32 of the top's 297 spares, in 10 of its 36 clusters, and no clock gate. Each function uses the cluster nearest the 2.0 cells that it joins. The read-back cells stay in the three clusters beside the register port's result flops, whose read path from the access address has about 1 ns of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - Decode of 0x2C and its write and read strobes
+     - ``spare_c22_nand20``, ``spare_c21_nand20``, ``spare_c22_nor20``, ``spare_c19_nand21``, ``spare_c22_nand21``
+   * - Decode of 0x00 for ``ID`` bit 0
+     - ``spare_c21_nand21``, ``spare_c22_inv0``, ``spare_c22_nor21``, ``spare_c23_nand20``
+   * - Register bits 0 to 3, each a flop and its write multiplexer
+     - ``spare_c18``, ``spare_c20``, ``spare_c25``, ``spare_c19`` (``sdfrbp0`` and ``mux20`` of each)
+   * - Read-back of bits 0 to 3 and ``ID`` bit 0 at the result flops
+     - ``spare_c22_inv1``, ``spare_c23_nand21``, ``spare_c22_mux20``, ``spare_c23_mux20``, ``spare_c21_mux20``, ``spare_c23_nor20``, ``spare_c21_nor21``, ``spare_c21_inv0``
+   * - Lane gates, lanes 0 to 3
+     - ``spare_c21_nor20``, ``spare_c18_nand20``, ``spare_c25_nand20``, ``spare_c19_nand20``
+   * - Repeaters of lane 3's gate signal
+     - ``spare_c16_inv0``, ``spare_c13_inv0``, ``spare_c10_inv0``
+
+The ECO stage joins each used spare's inputs to their nets in place of its tie cells, hangs the four flops on leaves of the register gate's clock tree that have room under the fanout limit of 8, resets them from the register file's reset tree, and stitches them into the ``core_clk`` scan chain that passes nearest, after the register flop there. Once connected they count as functional cells in the cell count and in the scan and gated-flop checks. The spares' tie cells stay, with the inputs that the ECO did not use.
+
+``ID`` bit 0 is set where the old input of the bit's result flop meets the read-back multiplexer: an OR with the decode of address 0x00 and a completed read. Bits 1 to 31 of ``ID`` do not change.
+
+Masks
+~~~~~
+
+The changed nets are routed on Metal1 to Metal3 with every other net's wiring in place, and the router may move a wired neighbour aside to make room. TopMetal1, TopMetal2, their vias and the power grid do not change, and neither do the cells, their places, the pins or the outline. The aim was to change only Metal1 to Metal3 and their vias. The nets that the ECO joins lose their 2.0 wires, some of which reach Metal4 and Metal5, and the router moves some neighbours on those layers too, so Metal4, Metal5, Via3 and Via4 change as well. The run records give the attempts to hold them and the figures.
+
 Targets
 -------
 
