@@ -205,30 +205,37 @@ include tb/unit/unit.mk
 # Earlier releases, rebuilt from their commits
 include releases/releases.mk
 
+# Revision 2.1, the metal-only ECO on the routed 2.0 top
+include eco/eco.mk
+
 # Continuous integration
 include ci.mk
 
 # Hand-off views of both levels
 .PHONY: handoff signoff release
-handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc
-	@echo "handoff: views and plain constraints of both levels are in $(STATION) and $(TOP)"
+handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc handoff-eco2
+	@echo "handoff: views and plain constraints of both levels of 2.0 are in $(STATION) and $(TOP), of the 2.1 top in $(ECO)"
 
 # Rebuild every level and run the sign-off command and the project's own checks
 #
-# The sign-off command runs on the partition and the top, then every own check on the built
-# layouts. Pass SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
+# The sign-off command runs on the partition, the 2.0 top and the ECO'd 2.1 top, then every own
+# check on the built layouts of 2.0 and again on the ECO'd top. Pass SIGNOFF_FLAGS=--record to
+# write the figures to runs/signoff.csv.
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	$(SIGNOFF) run signoff/station_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/station_queue
 	$(SIGNOFF) run signoff/readout_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router
-	$(MAKE) flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
+	$(SIGNOFF) run signoff/readout_router_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router_eco2
+	$(MAKE) main-layouts-2.0 flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
 		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
 		unit-clock-control unit-entry-gates gate-activity idle-power cell-count compare-views plain-sdc-check \
 		power-breakdown pin-order-station_queue pin-order-readout_router
+	$(MAKE) eco2-checks eco2-layers-cases plain-sdc-check-readout_router_eco2
 
-# Apply the release bars to both levels, on the build that make signoff left
+# Apply the release bars to both levels of 2.0 and to the ECO'd top, on the build that make signoff left
 release:
 	$(SIGNOFF) run signoff/station_queue.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/station_queue
 	$(SIGNOFF) run signoff/readout_router.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/readout_router
+	$(SIGNOFF) run signoff/readout_router_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/readout_router_eco2

@@ -25,6 +25,7 @@ def arguments():
     parser.add_argument("--macro", action="append", default=[], help="SRAM master")
     parser.add_argument("--estimate", type=int, required=True, help="planned placed cells of the whole block")
     parser.add_argument("--srams", type=int, required=True, help="planned SRAM count of the whole block")
+    parser.add_argument("--used-spares", help="file of the spare cells that a metal ECO put to use")
     return parser.parse_args()
 
 
@@ -52,17 +53,18 @@ def components(path):
     return masters
 
 
-def classify(cells, blocks, macros):
+def classify(cells, blocks, macros, used=frozenset()):
     """Count a level's cells by class, its block instances, and its spare cells by master.
 
     A spare is known by its name at this level, so that design cells such as u_reader.spare_word
-    stay in their class. Spare tie cells count with the spares.
+    stay in their class. Spare tie cells count with the spares. A spare that a metal ECO has put
+    to use, listed in used, counts in its class as a design cell.
     """
     counts = {"fill": 0, "buffer": 0, "tie": 0, "antenna": 0, "logic": 0, "sram": 0, "spare": 0}
     instances = {}
     spares = {}
     for name, master in cells:
-        if name.startswith("spare_") and master not in blocks and master not in macros:
+        if name.startswith("spare_") and name not in used and master not in blocks and master not in macros:
             counts["spare"] += 1
             spares[master] = spares.get(master, 0) + 1
             continue
@@ -93,7 +95,16 @@ def main():
 
     # Count each level
     print(f"{TAG}: reading {args.top}")
-    top_counts, instances, top_spares = classify(components(args.top), set(partitions), macros)
+    used = set()
+    if args.used_spares:
+        try:
+            used = set(open(args.used_spares).read().split())
+        except OSError as error:
+            fail(f"cannot read {args.used_spares}: {error}")
+        if not used:
+            fail(f"{args.used_spares} lists no spare cell")
+        print(f"{TAG}: {len(used)} used spares from {args.used_spares} count as design cells")
+    top_counts, instances, top_spares = classify(components(args.top), set(partitions), macros, used)
     levels = [("top", 1, top_counts, top_spares)]
     for name, path in partitions.items():
         print(f"{TAG}: reading {path}")

@@ -130,18 +130,27 @@ def link_name(link):
     return bit_text(target)
 
 
-def scan_flops(netlist, library, module, prefix, found, spares):
-    """Scan flops by instance path, with spare scan flops apart.
+SPARE_TIE = re.compile(r"^spare_\w*_tie\d+_net$")
 
-    A spare is known by its name at its own level, so that a design register such as
-    u_reader.spare_word in a flattened instance stays in.
-    """
+
+def unused_spare(instance):
+    """A spare is known by its name at its own level, so that a design register such as
+    u_reader.spare_word in a flattened instance stays in. A spare that a metal ECO has put to use
+    has its clock off the tie cells, and counts as a design flop."""
+    if not instance.name.startswith("spare_"):
+        return False
+    clock = instance.connections.get("CLK", [])
+    return all(bit[0] is not None and SPARE_TIE.match(str(bit[0])) for bit in clock) and bool(clock)
+
+
+def scan_flops(netlist, library, module, prefix, found, spares):
+    """Scan flops by instance path, with unused spare scan flops apart."""
     for instance in module.instances:
         if instance.master in netlist.modules:
             scan_flops(netlist, library, netlist.modules[instance.master], prefix + instance.name + ".", found,
                        spares)
         elif library[instance.master].scan_pin("test_scan_in"):
-            (spares if instance.name.startswith("spare_") else found).add(prefix + instance.name)
+            (spares if unused_spare(instance) else found).add(prefix + instance.name)
 
 
 def testbench(top, clocks, reset_levels, options, chains):
@@ -303,7 +312,7 @@ def main():
         every = set()
         spares = set()
         scan_flops(netlist, library, top, "", every, spares)
-        progress(TAG, f"skipped {len(spares)} spare scan flops, which are in no chain")
+        progress(TAG, f"skipped {len(spares)} unused spare scan flops, which are in no chain")
         chained_spares = sorted(spares & tracer.flops)
         if chained_spares:
             raise CheckError(f"{len(chained_spares)} spare flops are on a chain, such as {', '.join(chained_spares[:3])}")

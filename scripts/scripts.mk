@@ -191,7 +191,8 @@ CELL_COUNT = python3 -B scripts/cell_count.py --estimate $(CELL_ESTIMATE) --sram
 
 cell-count: $(TOP)/final.def $(STATION)/final.def
 	@mkdir -p $(SCRIPTS)
-	$(CELL_COUNT) --top $(TOP)/final.def --partition station_queue=$(STATION)/final.def 2>&1 | tee $(SCRIPTS)/cell_count.txt
+	$(CELL_COUNT) --top $(TOP)/final.def --partition station_queue=$(STATION)/final.def \
+		$(if $(USED_SPARES),--used-spares $(USED_SPARES)) 2>&1 | tee $(SCRIPTS)/cell_count.txt
 
 cell-count-cases: CASE_COMMAND = $(CELL_COUNT) --top tests/cases/utilization_wide_channels.def \
 	--partition station_queue=tests/cases/cell_count_partition.def
