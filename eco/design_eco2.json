@@ -98,7 +98,10 @@
       "+test=flow",
       "+test=filter",
       "+test=map",
-      "+test=override"
+      "+test=override",
+      "+test=lane_edge",
+      "+test=lane_reset",
+      "+test=lane_idle"
     ]
   },
   "spec": "doc/specification.rst",

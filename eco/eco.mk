@@ -75,13 +75,14 @@ $(eval $(call plain_sdc_rules,$(ECO),$(ECO)/final.odb,$(ECO)/final_@CORNER@.spef
 
 # Every own check of 2.0 on the ECO'd top
 #
-# The 2.0 targets run on the ECO's folder with the patched sources and the ECO's sign-off run.
-# The scan chains are read from the final database, since the ECO stitched its flops after
-# routing, and the four-state and gated-share checks read the final netlists.
+# The 2.0 targets run on the ECO's folder with the patched design files and the ECO's sign-off
+# run. The scan chains are read from the final database, since the ECO stitched its flops after
+# routing, and the four-state and gated-share checks read the final netlists. RTL keeps the 2.0
+# sources, since the partition, which the ECO shares, is synthesized from them.
 ECO_CHECKS := flat-readout_router flat-timing-signoff-parasitics utilization-readout_router \
 	scan-shift-readout_router gated-share x-check-netlist idle-power cell-count compare-views \
 	pin-order-readout_router
-ECO_CHECK_SETTINGS := RTL='$(ECO_RTL)' SCRIPTS=$(ECO)/scripts SCAN_TOP_STAGE=final SCAN_DESIGN=eco/design_eco2.json \
+ECO_CHECK_SETTINGS := SCRIPTS=$(ECO)/scripts SCAN_TOP_STAGE=final SCAN_DESIGN=eco/design_eco2.json \
 	X_DESIGN=eco/design_eco2.json X_PACKAGE=$(ECO_SRC)/rtl/router_pkg.sv \
 	X_NETLISTS='$(ECO)/final.v $(STATION)/final.v' GATED_NETLISTS='$(ECO)/final.v $(STATION)/final.v' \
 	FLAT_SIGNOFF_RUN=$(BUILD)/signoff/readout_router_eco2 POWER_TOP=readout_router_eco2 \

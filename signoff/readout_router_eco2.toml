@@ -83,7 +83,7 @@ reason = "register-port fields, held for the whole four-phase handshake and take
 [[extra_bench]]
 top = "readout_router_tb"
 files = ["build/readout_router_eco2/src/tb/router_model.sv", "build/readout_router_eco2/src/tb/readout_router_tb.sv", "build/readout_router_eco2/src/tb/gate_probes.sv"]
-plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=idle +gate_checks", "+test=reset_core +gate_checks", "+test=reset_rd +gate_checks", "+test=reset_neighbor +gate_checks", "+test=reset_cfg +gate_checks", "+test=full +gate_checks", "+test=flow +gate_checks", "+test=filter +gate_checks", "+test=map +gate_checks", "+test=override +gate_checks"]
+plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=idle +gate_checks", "+test=reset_core +gate_checks", "+test=reset_rd +gate_checks", "+test=reset_neighbor +gate_checks", "+test=reset_cfg +gate_checks", "+test=full +gate_checks", "+test=flow +gate_checks", "+test=filter +gate_checks", "+test=map +gate_checks", "+test=override +gate_checks", "+test=lane_edge +gate_checks", "+test=lane_reset +gate_checks", "+test=lane_idle +gate_checks"]
 
 # The ECO against the routed 2.0 top
 #
