@@ -2,7 +2,7 @@
 #
 # The checks that every landing must pass, in about 20 minutes: the function checks of the
 # sign-off command at both levels (their lock check holds the limits and the testbench to their
-# locked copies), the partition's flow through scan stitching after global
+# locked copies) and the bench of revision 2.1, the partition's flow through scan stitching after global
 # placement with its placed-design rules, equivalence of that netlist with the RTL, the early
 # sign-off run of every level, the floorplan and scan targets, the routed partition's plain
 # constraints against their source.
@@ -35,10 +35,12 @@ ci-benches:
 	@$(MAKE) --no-print-directory -j1 $(CI_BENCHES)
 	@echo "ci-benches: PASS"
 
-# Run the function checks of both levels
-ci-function:
+# Run the function checks of both levels, and the sign-off bench of revision 2.1 on its patched
+# sources (its coverage and mutants run in make signoff)
+ci-function: eco-src
 	$(SIGNOFF) run signoff/readout_router.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_readout_router
 	$(SIGNOFF) run signoff/station_queue.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_station_queue
+	$(SIGNOFF) run signoff/readout_router_eco2.toml --only lock,design,bench --out $(CI)/function_readout_router_eco2
 
 # Hold the placed partition to the flow's rules in both modes
 check-placed-station_queue: $(STATION)/6_scan_stitch.odb

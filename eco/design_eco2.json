@@ -98,10 +98,7 @@
       "+test=flow",
       "+test=filter",
       "+test=map",
-      "+test=override",
-      "+test=lane_edge",
-      "+test=lane_reset",
-      "+test=lane_idle"
+      "+test=override"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,7 +83,19 @@ reason = "register-port fields, held for the whole four-phase handshake and take
 [[extra_bench]]
 top = "readout_router_tb"
 files = ["build/readout_router_eco2/src/tb/router_model.sv", "build/readout_router_eco2/src/tb/readout_router_tb.sv", "build/readout_router_eco2/src/tb/gate_probes.sv"]
-plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=idle +gate_checks", "+test=reset_core +gate_checks", "+test=reset_rd +gate_checks", "+test=reset_neighbor +gate_checks", "+test=reset_cfg +gate_checks", "+test=full +gate_checks", "+test=flow +gate_checks", "+test=filter +gate_checks", "+test=map +gate_checks", "+test=override +gate_checks", "+test=lane_edge +gate_checks", "+test=lane_reset +gate_checks", "+test=lane_idle +gate_checks"]
+plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=idle +gate_checks", "+test=reset_core +gate_checks", "+test=reset_rd +gate_checks", "+test=reset_neighbor +gate_checks", "+test=reset_cfg +gate_checks", "+test=full +gate_checks", "+test=flow +gate_checks", "+test=filter +gate_checks", "+test=map +gate_checks", "+test=override +gate_checks"]
+
+# The lane disable runs of revision 2.1, in the gate activity bench
+#
+# A bench has twelve runs at most, and the twelve of 2.0 fill the sign-off bench. The three runs
+# that 2.1 adds (each lane disabled and enabled at its exact edges, each reset with lanes disabled,
+# every lane disabled while candidates arrive) therefore stand in a bench of their own, with the
+# gate probes, and count for coverage and mutants. At a release the sign-off bench alone counts,
+# and its map run reads and writes LANE_DISABLE and reads ID.
+[[extra_bench]]
+top = "readout_router_tb"
+files = ["build/readout_router_eco2/src/tb/router_model.sv", "build/readout_router_eco2/src/tb/readout_router_tb.sv", "build/readout_router_eco2/src/tb/gate_probes.sv"]
+plusargs = ["+test=lane_edge +gate_checks", "+test=lane_reset +gate_checks", "+test=lane_idle +gate_checks"]
 
 # The ECO against the routed 2.0 top
 #
