@@ -130,27 +130,35 @@ def link_name(link):
     return bit_text(target)
 
 
-SPARE_TIE = re.compile(r"^spare_\w*_tie\d+_net$")
+def tie_nets(module):
+    """Nets that the kit's tie cells drive."""
+    nets = set()
+    for instance in module.instances:
+        if instance.master.startswith("sg13g2_tie"):
+            for bits in instance.connections.values():
+                nets.update(bits)
+    return nets
 
 
-def unused_spare(instance):
+def unused_spare(instance, tied):
     """A spare is known by its name at its own level, so that a design register such as
     u_reader.spare_word in a flattened instance stays in. A spare that a metal ECO has put to use
     has its clock off the tie cells, and counts as a design flop."""
     if not instance.name.startswith("spare_"):
         return False
     clock = instance.connections.get("CLK", [])
-    return all(bit[0] is not None and SPARE_TIE.match(str(bit[0])) for bit in clock) and bool(clock)
+    return bool(clock) and all(bit in tied for bit in clock)
 
 
 def scan_flops(netlist, library, module, prefix, found, spares):
     """Scan flops by instance path, with unused spare scan flops apart."""
+    tied = tie_nets(module)
     for instance in module.instances:
         if instance.master in netlist.modules:
             scan_flops(netlist, library, netlist.modules[instance.master], prefix + instance.name + ".", found,
                        spares)
         elif library[instance.master].scan_pin("test_scan_in"):
-            (spares if unused_spare(instance) else found).add(prefix + instance.name)
+            (spares if unused_spare(instance, tied) else found).add(prefix + instance.name)
 
 
 def testbench(top, clocks, reset_levels, options, chains):
