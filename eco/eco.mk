@@ -92,11 +92,20 @@ ECO_CHECK_SETTINGS := SCRIPTS=$(ECO)/scripts SCAN_TOP_STAGE=final SCAN_DESIGN=ec
 
 eco2-checks: final-eco2
 	$(ECO_MAKE) $(ECO_CHECK_SETTINGS) $(ECO_CHECKS)
-	$(MAKE) --no-print-directory gate-activity-eco2 eco2-layers eco2-endpoints main-layouts-2.0
+	$(MAKE) --no-print-directory gate-activity-eco2 eco2-layers eco2-endpoints main-layouts-2.0 eco2-lane-gatesim
 
 # The gate activity bench on the patched sources
 gate-activity-eco2: $(ECO_SRC)/patched
 	@cd $(ECO_SRC) && GATE_PROBES=1 TB_OPT=-O0 TB_BUILD=$(abspath $(ECO))/gate_bench tb/run.sh
+
+# The three lane disable runs on the synthesized and the ECO's final netlist
+#
+# The sign-off bench holds the twelve runs of 2.0, so the gate-level runs of 2.1's own three come
+# from the same configuration with the bench that eco/design_eco2_lanes.json names.
+.PHONY: eco2-lane-gatesim
+eco2-lane-gatesim: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/readout_router_eco2.toml -D bench=_lanes --only bench,gatesim -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/readout_router_eco2_lanes
 
 # Layers whose wires or vias the ECO changed
 #
@@ -152,7 +161,29 @@ eco2-endpoints: $(ECO_ENDPOINT_REPORTS)
 	python3 -B scripts/eco_endpoints.py --reports $(ECO)/reports --start $(notdir $(TOP)) --final $(notdir $(ECO)) \
 		| tee $(ECO)/reports/endpoints.txt
 
-# The main line must still give release 2.0's final DEFs
-main-layouts-2.0: $(TOP)/final.odb $(STATION)/final.odb
-	@sha256sum --check releases/2.0.sha256 || { echo "main-layouts-2.0: FAIL, a layout differs from release 2.0"; exit 1; }
-	@echo "main-layouts-2.0: PASS, both final DEFs equal those of release 2.0"
+# The main line must still give release 2.0's layouts and the partition's views
+#
+# releases/2.0.sha256 holds the checksums of both levels' final DEFs and of the partition's
+# abstract, timing views, netlist and parasitics, and releases/2.0.gds the digests of both GDS
+# files without their dates of writing, all of run r27. The ECO'd block hands off the partition of
+# 2.0, so these views are the 2.1 partition's too.
+.PHONY: main-layouts-2.0 gds-digest-cases
+main-layouts-2.0: $(TOP)/final.gds $(STATION)/final.gds $(STATION)/station_queue.lef \
+		$(foreach corner,$(STATION_CORNERS),$(STATION)/station_queue_$(corner).lib)
+	@sha256sum --check releases/2.0.sha256 || { echo "main-layouts-2.0: FAIL, a layout or view differs from release 2.0"; exit 1; }
+	@python3 -B scripts/gds_digest.py --check releases/2.0.gds || { echo "main-layouts-2.0: FAIL, a GDS differs from release 2.0"; exit 1; }
+	@echo "main-layouts-2.0: PASS, both final DEFs and GDS and the partition's views equal those of release 2.0"
+
+# Show that the GDS digest fails on a copy with one byte of a shape changed
+gds-digest-cases: $(STATION)/final.gds
+	@mkdir -p $(ECO)/cases
+	@python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
+		open(sys.argv[2], 'wb').write(data)" $(STATION)/final.gds $(ECO)/cases/changed.gds
+	@echo "$$(cut -d' ' -f1 releases/2.0.gds | head -1)  $(ECO)/cases/changed.gds" > $(ECO)/cases/changed.digest
+	@if python3 -B scripts/gds_digest.py --check $(ECO)/cases/changed.digest > $(ECO)/cases/gds_digest.txt 2>&1; then \
+		echo "gds-digest-cases: the digest passed a changed GDS"; exit 1; \
+	elif grep -q "FAIL  $(ECO)/cases/changed.gds" $(ECO)/cases/gds_digest.txt; then \
+		echo "gds-digest-cases: the digest failed on the changed GDS, as it must"; \
+	else \
+		echo "gds-digest-cases: the digest failed for another reason"; cat $(ECO)/cases/gds_digest.txt; exit 1; \
+	fi

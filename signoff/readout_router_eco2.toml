@@ -1,12 +1,15 @@
 # Readout request router, top level, revision 2.1: the lane disable ECO on the spare cells of the routed 2.0 top
 include = ["signoff/readout_router.limits.toml", "signoff/power_$window.toml"]
-design = "eco/design_eco2.json"
+design = "eco/design_eco2$bench.json"
 name = "readout_router-eco2"
 patience = 3
 
-# The power window: "workload" for sign-off, "load" and "idle" for the idle share
+# The power window: "workload" for sign-off, "load" and "idle" for the idle share. The bench:
+# empty for sign-off, "_lanes" for the three lane disable runs alone, which make eco2-lane-gatesim
+# runs on the synthesized and final netlists, since a bench takes twelve runs at most.
 [vars]
 window = "workload"
+bench = ""
 
 [files]
 synth = "build/readout_router_eco2/synth.v"
