@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, R3 by the unit testbench of the clock control, and R4 to R10 by a reading of the landed design, its tests and its documents. E1 to E9 were found by the design review of the revision 1.1 change, which worked concrete cases through the requirements, the specification and the ECO plan before the patch was final, and H1 to H3 by a reading of release 1.0. K1 to K12 were found by the design review of the revision 2.0 change, which worked concrete cases through the requirements, the specification and the change plan before the layouts were final, K13 by the partition's own equivalence check on the first 2.0 netlists, and J1 and J2 by a reading of release 1.1. The specification carries every fix, and each row names the testbench run or project script that covers it.
+Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, R3 by the unit testbench of the clock control, and R4 to R10 by a reading of the landed design, its tests and its documents. E1 to E9 were found by the design review of the revision 1.1 change, which worked concrete cases through the requirements, the specification and the ECO plan before the patch was final, and H1 to H3 by a reading of release 1.0. K1 to K12 were found by the design review of the revision 2.0 change, which worked concrete cases through the requirements, the specification and the change plan before the layouts were final, K13 by the partition's own equivalence check on the first 2.0 netlists, J1 and J2 by a reading of release 1.1, and L1 to L4 by a reading of release 2.0. M1 to M19 were found by the design review of the revision 2.1 change, which worked concrete cases through the requirements, the specification and the change plan, and the netlists of its trial runs. The specification carries every fix, and each row names the testbench run or project script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +272,118 @@ Before design work the specification was checked against the requirements by wor
      - moderate
      - The read reaches 16 places, the four past the last entry tied to zero, so the RTL holds no x there. The function in every reachable state is unchanged. Synthesis no longer warns of a read past the end.
      - ``equiv-placed-station_queue`` and ``equiv-routed-station_queue`` in CI, which gave no answer on commit 780b2bc and now prove both netlists with the reference's x taken strictly, and ``equiv-cases``, which fails on a netlist with one NAND2 turned into a NOR2.
+   * - L1
+     - The gates of the top's 32 lane FIFO slots and neighbor FIFO entries had no activity test. A slot gate whose enable were stuck at 1 would pass every bench run and every check, and only cost power.
+     - moderate
+     - A probe of its own checks that each of the 32 gates pulses exactly once for each word written into its slot or entry, and never in reset.
+     - ``gate-activity`` (all twelve runs, with a clean FIFO gate summary required of each) and ``gate-activity-slot-case``, which fails on a slot gate whose enable is held at 1.
+   * - L2
+     - The README had grown to about 16,400 characters with the history of three releases, and the current state was hard to find in it.
+     - minor
+     - The README gives the design, the picture, the targets, what stays open and how to use it. The history is in the release notes.
+     - None needed; a document change.
+   * - L3
+     - The 2.0 top came out of routing at -0.191 ns and was closed by routed repair. A metal-only change cannot add the repair's buffers, so a reroute that slows the latest paths could not be mended.
+     - moderate
+     - The ECO routes only its own nets, lets the router move few neighbours, keeps the lane gates off the candidate pins' paths, and keeps the new load off the register port's read path. The 20 worst setup and hold endpoints of 2.0 and of the ECO are compared in both modes at both corners.
+     - ``eco2-endpoints`` and the sign-off slack check of ``readout_router-eco2``, runs r29 and r30.
+   * - L4
+     - ``ID`` is a constant absorbed into the read logic, so every metal revision rebuilds its changed bits from spares (in 2.1, six cells for bit 0).
+     - minor
+     - The specification says how the next base-layer revision would drive each bit from a tie cell of its own, so that a bit changes in one metal layer. No change in 2.1.
+     - None needed; a specification change.
+   * - M1
+     - A write to ``LANE_DISABLE`` at the core edge where a candidate is sampled: a track-finder candidate at edge 1 = W, and a neighbor entry read out at W or W + 1.
+     - none
+     - None needed. Exactly one 2.0 pin moves per lane, with the right polarity, and the cones of each lane's ``input_valid``, ``busy`` and 40 candidate flops equal 2.0's with ``RUN`` taken as ``RUN`` and not the lane's bit. Hold through the lane gates is met (at least 0.29 ns at the fast corner), so edge W sees the old value.
+     - ``lane_edge`` (every kind of candidate at W and at W + 1, in both directions, on all four lanes).
+   * - M2
+     - A disable while the lane FIFO and the neighbor FIFO hold entries.
+     - none
+     - None needed. The neighbor FIFOs' read pointers, the filter and the crossbar do not depend on the new bits, so queued requests are sent and the FIFO drains.
+     - ``lane_edge`` (full lane FIFO and queued copies at W).
+   * - M3
+     - ``core_rst_n`` in the middle of a write to ``LANE_DISABLE``.
+     - none
+     - None needed. The four flops take the register file's reset tree, behind the test mode bypass, so the core-side reset alone clears them.
+     - ``lane_reset`` (writes raised in, just after and across ``core_rst_n``).
+   * - M4
+     - ``cfg_rst_n`` clears the register port's latched access fields asynchronously while the core side can still perform the write for up to two core edges. A reset in the last few nanoseconds before W can write zeros or part of the value, or, as the address bits clear, a write meant for 0x2C can land on 0x28, 0x24, 0x20 or 0x04. 2.0 has the same hazard for its own registers.
+     - moderate
+     - The interface now says that a write cut by ``cfg_rst_n`` may leave any register of the port in an unknown state, and that slow control writes every RW register again after a ``cfg_rst_n``. The next base-layer revision should stop resetting the access fields on the register clock side. Not fixed in 2.1, which changes no base layer.
+     - Listed as a known miss. The zero-delay testbench clears all fields at once and cannot show it, and no timed simulation sweeps the reset across W.
+   * - M5
+     - Scan shift and capture with the four new flops.
+     - none
+     - None needed. They join ``core_clk`` chain 1 between two register flops on the same gate's leaves, with hold of 0.20 to 0.49 ns on each hop, active-high scan enable from ``scan_en`` and the test mode reset bypass.
+     - ``scan-shift-readout_router`` on the ECO's final database.
+   * - M6
+     - The scan enable of ``spare_c25_sdfrbp0`` came from a net 766 um away, since all nearer ones had eight loads, and that net grew from 109 to 912 um.
+     - minor
+     - None in 2.1. Shift runs at 20 MHz, and the sign-off electrical check finds no slew or load fault in either mode.
+     - The electrical check of ``readout_router-eco2``.
+   * - M7
+     - Hold of each new path at the fast corner and setup at the slow corner.
+     - none
+     - None needed. Through the spares the least setup is 0.462 ns (lane 3) and the least hold 0.198 ns, and the block's worst figures equal 2.0's.
+     - The ECO stage's ``eco2_routed.txt`` and the sign-off slack check.
+   * - M8
+     - A first mapping loaded the 2.0 decode nets and took the register port's read of ``result[11]`` from 0.910 to 0.001 ns, which the stage's report through the spares did not show.
+     - major
+     - The decodes take buffered copies and the address flops' second outputs, and the capture net's two gates sit beside its driver, so the block's setup is that of 2.0 again.
+     - ``eco2-endpoints``, which compares the 20 worst endpoints of 2.0 and of the ECO in both modes, and the sign-off slack check.
+   * - M9
+     - The new flops' clock pins on the register gate's leaves, and the skew that they add.
+     - none
+     - None needed. The leaves' extra wire delays their 25 flops by about 7 to 20 ps, the new flops sit within about 20 ps of their leaf-mates, no leaf exceeds eight sinks, and the domain's skew and insertion delay are those of 2.0.
+     - ``flat-readout_router`` (clock insertion and skew) on the ECO.
+   * - M10
+     - The ``ID`` bit: a read of 0x00 must give 0x52520003 and nothing else may change.
+     - none
+     - None needed. Over all 256 addresses the result flops' inputs equal 2.0's but at 0x2C and at bit 0 of 0x00.
+     - The ``map`` run and the sign-off equivalence check against the patched RTL.
+   * - M11
+     - The decode of 0x2C against "unlisted addresses read 0".
+     - none
+     - None needed. The decode takes all eight address bits, and 0x2D to 0x2F still read 0.
+     - The ``map`` run.
+   * - M12
+     - Besides its own nets, the routing moved neighbours, on Metal4 and Metal5 too.
+     - minor
+     - The changed layers are counted and the aim of Metal1 to Metal3 alone is listed as missed, with the attempts to keep it (run r29).
+     - ``eco2-layers`` and ``eco2-layers-cases``.
+   * - M13
+     - Lane 3's repeater chain has the least setup slack of the ECO's paths.
+     - minor
+     - None needed at 0.46 ns. Were margin needed there, lane 3 could take ``RUN`` from a buffered copy.
+     - The sign-off slack check.
+   * - M14
+     - Whether gating ``RUN`` rather than the candidate valid is the right choice.
+     - none
+     - None needed. The valid inputs are timed at the pins and merged into the FIFO read logic, while ``RUN`` is a register.
+     - M1's tests.
+   * - M15
+     - ``rebuffer29295``, which fed lane 1's old ``RUN`` complement, now drives nothing while its input still loads ``net26094``.
+     - minor
+     - A metal-only change cannot remove it. It is listed as a 2.0 cell that 2.1 leaves without load, and a later metal change can tie its input low.
+     - The cell count, which counts it among the buffers.
+   * - M16
+     - The specification's list of spares and its slack figures followed an earlier mapping.
+     - minor
+     - The specification gives the final mapping and figures.
+     - None needed; a document change.
+   * - M17
+     - The sign-off bench holds the twelve runs of 2.0, so the ECO's netlist was never simulated with a lane disabled.
+     - moderate
+     - The three lane runs run on the synthesized and the final netlist through the same configuration with a bench of their own.
+     - ``eco2-lane-gatesim`` on the release build.
+   * - M18
+     - Reports of the trial runs came from earlier databases than the one to be released.
+     - moderate
+     - Every check is taken from the clean run of the release.
+     - Run r30.
+   * - M19
+     - The ECO stage's ``global_connect`` drops the supply pins of the 662 partition antenna diodes from the regular ``VDD`` and ``VSS`` nets of the DEF. The special nets, the GDS and LVS are unaffected.
+     - minor
+     - Listed in 2.1. The ECO adds no cell, so the call can go at the next change of the stage.
+     - LVS of ``readout_router-eco2`` passes. No check counts supply pins in the regular nets.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The readout request router is delivered as one hard macro, ``readout_router``, with four instances of the hardened station queue partition ``station_queue`` inside. You place it as a single block, feed it from the chip's TopMetal2 grid, and balance the chip's clock tree against the insertion delays given below. This page describes release 2.0, built and signed off by run r27 at commit cf4dde9, and the section "Revision 2.0" says what changes for you against release 1.1. Every figure on this page was measured on the layouts of run r27 unless its table or sentence names another run.
+The readout request router is delivered as one hard macro, ``readout_router``, with four instances of the hardened station queue partition ``station_queue`` inside. You place it as a single block, feed it from the chip's TopMetal2 grid, and balance the chip's clock tree against the insertion delays given below. This page describes release 2.0, built and signed off by run r27 at commit cf4dde9, and release 2.1, its metal-only revision. The section "Revision 2.1" says what changes for you against 2.0, and the section "Revision 2.0" what 2.0 changed against release 1.1. Every figure on this page was measured on the layouts of run r27 unless its table or sentence names another run.
 
 Views
 -----
@@ -34,6 +34,22 @@ You build every view from the repository with ``make handoff`` into ``build/``. 
      - ``build/station_queue/station_queue_func.sdc``, ``_shift.sdc``
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C). The block's GDS holds the partitions' and the SRAMs' layouts, so you need no other GDS to stream out. The netlist instantiates ``station_queue`` four times and the SRAMs by their kit names.
+
+Revision 2.1
+~~~~~~~~~~~~
+
+Revision 2.1 is release 2.0 with one register added in metal on the spare cells that 2.0 placed (specification, section "Revision 2.1: lane disable"). Its views are built into ``build/readout_router_eco2/`` under the same names as those of the table above, and the partition's views are those of 2.0, unchanged.
+
+What changes for you:
+
+- Register map. ``LANE_DISABLE`` at 0x2C takes a lane out of service, and ``ID`` reads 0x52520003. With ``LANE_DISABLE`` at 0, its reset value, the block behaves as 2.0. Slow control must write it again after every core-side reset, with the chamber masks (interface specification, sections "Registers" and "Lookup and filter").
+- Timing views. Replace the block's Liberty views, netlist and parasitics with those of 2.1. The changed wiring sits inside the spine, and the ports' timing and the insertion delays read the same as in 2.0 to the figures given on this page (run r30).
+
+What stays as in 2.0:
+
+- The outline, the pins, their positions and layers, and the supply straps. The abstract LEF of 2.1 is the same file as that of 2.0, byte for byte.
+- The cells and their places, the base layers, TopMetal1, TopMetal2 and the power grid. The ECO changed wires and vias on Metal1 to Metal5 only.
+- The partition, its GDS and its views, compared by checksum with those of 2.0.
 
 Revision 2.0
 ~~~~~~~~~~~~

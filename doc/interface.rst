@@ -110,7 +110,7 @@ A reset of one domain alone has these effects:
    * - ``nbrw_rst_n``, ``nbre_rst_n``
      - That neighbor FIFO is emptied, and candidates in it are lost and not counted. The lanes, the filter and the stations keep running. No request is made from a FIFO entry that was not written after the reset.
    * - ``cfg_rst_n``
-     - The handshake state on both sides is cleared and ``cfg_ack`` falls at once. Registers keep their values. A write that the reset cuts off may or may not have taken effect. A read has no side effect.
+     - The handshake state on both sides is cleared and ``cfg_ack`` falls at once. Registers keep their values, unless a write is cut off. A write that the reset cuts off may or may not have taken effect, and one cut off in the last core cycles before it is performed can write a changed value, or write a register at another address, because the register port's latched address and data clear while the core side still performs the write. After a ``cfg_rst_n``, slow control must therefore write the RW registers again. A read has no side effect.
 
 Data formats
 ------------
@@ -283,7 +283,7 @@ Disabling a lane stops only the candidates that it has not yet taken. Candidates
 
 A disabled lane's candidates still open these gates: on a neighbor lane, the write side's storage gate (``nbrw`` or ``nbre``) and the clock gate of the FIFO entry that each candidate is written to, because the FIFO is still written. A track-finder lane opens no gate. In both cases the lane's own gate, the filter, crossbar and station gates stay closed for its candidates.
 
-Only ``core_rst_n`` clears ``LANE_DISABLE``, together with every other register. ``rd_rst_n``, ``nbrw_rst_n``, ``nbre_rst_n`` and ``cfg_rst_n`` alone leave it unchanged. A ``cfg_rst_n`` that cuts off a write to it may or may not let the write take effect, as for every register. The register port accepts no access while the logic behind it is in reset (see Clocks and resets): a write issued then is not taken, and one still requested when the port leaves reset is taken then as a new access. After any core-side reset, which ``RUN`` at 0 shows, slow control must write ``LANE_DISABLE`` again with the chamber masks.
+Only ``core_rst_n`` clears ``LANE_DISABLE``, together with every other register. ``rd_rst_n``, ``nbrw_rst_n``, ``nbre_rst_n`` and ``cfg_rst_n`` alone leave it unchanged. A ``cfg_rst_n`` that cuts off a write to it may or may not let the write take effect, and may leave a changed value here or in another register, as for every register (see Clocks and resets). The register port accepts no access while the logic behind it is in reset (see Clocks and resets): a write issued then is not taken, and one still requested when the port leaves reset is taken then as a new access. After any core-side reset, which ``RUN`` at 0 shows, slow control must write ``LANE_DISABLE`` again with the chamber masks.
 
 Where two copies of one key reach the filter at different edges, the earlier one is kept. Where they are decided at the same edge, the lower-numbered lane's copy is kept. For copies on a neighbor lane and a track-finder lane the order in which they reach the filter depends on the neighbor clock's phase and is free.
 

@@ -631,12 +631,12 @@ In the RTL each lane's ``run`` input becomes ``RUN`` and not the lane's bit. A l
 Where each lane is gated
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis merged ``cand_valid && run`` into one gate per lane, which takes ``RUN`` from the RUN flop through two buffers (lanes 0 and 3) or its complement from the flop's second output (lanes 1 and 2). The ECO moves only that gate's ``RUN`` input to a spare NOR2 or NAND2 that adds the lane's bit. The candidate pins' paths, which are timed at the pin against their clocks, keep their 2.0 wiring, so the change costs them nothing. The ``RUN`` path has slack to spare, since ``RUN`` comes from a register on ``core_clk``. Lane 3's gate is 1.1 mm south of the register file, so its signal is repeated by one inverter in each of three clusters on the way.
+Synthesis merged ``cand_valid && run`` into one gate per lane, which takes ``RUN`` from the RUN flop through one buffer (lane 0, ``net26837``) or two (lane 3, ``net26838``), or its complement from the flop's second output through a buffer (lanes 1 and 2). The ECO moves only that gate's ``RUN`` input to a spare NOR2 or NAND2 that adds the lane's bit. The candidate pins' paths, which are timed at the pin against their clocks, keep their 2.0 wiring, so the change costs them nothing. ``RUN`` comes from a register on ``core_clk`` and its path has slack to spare: the least, 0.46 ns, is on lane 3, whose gate is 1.1 mm south of the register file, so that its signal is repeated by one inverter in each of three clusters on the way. Lane 1's old buffer (``rebuffer29295``) is left with no load, since a metal-only change cannot remove it.
 
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The change takes 32 of the top's 297 spares, in 10 of its 36 clusters, and no clock gate. Each function uses the cluster nearest the 2.0 cells that it joins. The read-back cells stay in the three clusters beside the register port's result flops, whose read path from the access address has about 1 ns of slack.
+The change takes 33 of the top's 297 spares, in 10 of its 36 clusters, and no clock gate. Each function uses the cluster nearest the 2.0 cells that it joins. The register port's read path from the access address into the result flops has about 0.9 ns of slack in 2.0, the least of its paths, so the read-back cells stay in the three clusters beside the result flops, the decodes take buffered copies of the 2.0 address terms and the address flops' second outputs, and the two gates on the capture net sit within 20 um of its driver. A first mapping that loaded the 2.0 decode nets themselves took that slack to 0.001 ns (run r29).
 
 .. list-table::
    :header-rows: 1
@@ -644,9 +644,9 @@ The change takes 32 of the top's 297 spares, in 10 of its 36 clusters, and no cl
    * - Function
      - Spares
    * - Decode of 0x2C and its write and read strobes
-     - ``spare_c22_nand20``, ``spare_c21_nand20``, ``spare_c22_nor20``, ``spare_c19_nand21``, ``spare_c22_nand21``
-   * - Decode of 0x00 for ``ID`` bit 0
-     - ``spare_c21_nand21``, ``spare_c22_inv0``, ``spare_c22_nor21``, ``spare_c23_nand20``
+     - ``spare_c23_nor21``, ``spare_c23_inv0``, ``spare_c21_nand20``, ``spare_c22_nor20``, ``spare_c19_nand21``, ``spare_c22_nand20``
+   * - Decode of 0x00 and its read strobe, for ``ID`` bit 0
+     - ``spare_c21_nand21``, ``spare_c23_nand20``, ``spare_c22_nor21``, ``spare_c22_nand21``
    * - Register bits 0 to 3, each a flop and its write multiplexer
      - ``spare_c18``, ``spare_c20``, ``spare_c25``, ``spare_c19`` (``sdfrbp0`` and ``mux20`` of each)
    * - Read-back of bits 0 to 3 and ``ID`` bit 0 at the result flops
@@ -656,14 +656,14 @@ The change takes 32 of the top's 297 spares, in 10 of its 36 clusters, and no cl
    * - Repeaters of lane 3's gate signal
      - ``spare_c16_inv0``, ``spare_c13_inv0``, ``spare_c10_inv0``
 
-The ECO stage joins each used spare's inputs to their nets in place of its tie cells, hangs the four flops on leaves of the register gate's clock tree that have room under the fanout limit of 8, resets them from the register file's reset tree, and stitches them into the ``core_clk`` scan chain that passes nearest, after the register flop there. Once connected they count as functional cells in the cell count and in the scan and gated-flop checks. The spares' tie cells stay, with the inputs that the ECO did not use.
+The ECO stage joins each used spare's inputs to their nets in place of its tie cells, hangs the four flops on leaves of the register gate's clock tree that have room under the fanout limit of 8, resets them from the register file's reset tree, takes their scan enable from the nearest net of the scan enable tree with room, and stitches them into the ``core_clk`` scan chain that passes nearest, after the register flop there. Once connected they count as functional cells in the cell count and in the scan and gated-flop checks. The spares' tie cells stay, with the inputs that the ECO did not use.
 
 ``ID`` bit 0 is set where the old input of the bit's result flop meets the read-back multiplexer: an OR with the decode of address 0x00 and a completed read. Bits 1 to 31 of ``ID`` do not change.
 
 Masks
 ~~~~~
 
-The changed nets are routed on Metal1 to Metal3 with every other net's wiring in place, and the router may move a wired neighbour aside to make room. TopMetal1, TopMetal2, their vias and the power grid do not change, and neither do the cells, their places, the pins or the outline. The aim was to change only Metal1 to Metal3 and their vias. The nets that the ECO joins lose their 2.0 wires, some of which reach Metal4 and Metal5, and the router moves some neighbours on those layers too, so Metal4, Metal5, Via3 and Via4 change as well. The run records give the attempts to hold them and the figures.
+The changed nets are routed on Metal1 to Metal3 with every other net's wiring in place, and the router may move a wired neighbour aside to make room. TopMetal1, TopMetal2, their vias and the power grid do not change, and neither do the cells, their places, the pins or the outline. The aim was to change only Metal1 to Metal3 and their vias. The nets that the ECO joins lose their 2.0 wires, some of which reach Metal4 and Metal5, and the router moves some neighbours on those layers too, so Metal4, Metal5, Via3 and Via4 change as well, on 59 and 28 nets (run r29, which also gives the attempts to hold them).
 
 Targets
 -------
