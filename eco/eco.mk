@@ -187,3 +187,18 @@ gds-digest-cases: $(STATION)/final.gds
 	else \
 		echo "gds-digest-cases: the digest failed for another reason"; cat $(ECO)/cases/gds_digest.txt; exit 1; \
 	fi
+
+# Picture of the ECO: its used spares and their nets over the spine, with the map SRAMs and the
+# partitions for orientation
+ECO_PICTURE_AREA := 0 1150 560 3150
+
+.PHONY: eco-picture
+pictures: doc/images/readout_router_eco2.png
+eco-picture: doc/images/readout_router_eco2.png
+
+doc/images/readout_router_eco2.png: $(ECO)/final.def $(ECO)/used_spares.txt $(PICTURE_TECH_LEF) $(PICTURE_PARTITION_LEF) \
+		scripts/eco_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_TECH_LEF) $(PICTURE_PLATFORM_LEF)/sg13g2_stdcell.lef $(PICTURE_SRAM_LEFS) $(PICTURE_PARTITION_LEF)' \
+		PICTURE_DEF=$(ECO)/final.def PICTURE_CELLS=$(ECO)/used_spares.txt PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+		PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=260 $(LAYOUT_READER) scripts/eco_picture.tcl 2>&1 | tail -3
