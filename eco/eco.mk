@@ -67,7 +67,7 @@ final-eco2: $(ECO)/13_fill.odb
 		$(foreach corner,$(TOP_CORNERS),$(ECO)/readout_router_$(corner).lib)
 	@cat $(ECO)/reports/final.txt
 
-handoff-eco2: final-eco2 plain-sdc-readout_router_eco2
+handoff-eco2: final-eco2 plain-sdc-readout_router_eco2 synth-eco2
 	@echo "handoff: views and plain constraints of the 2.1 top are in $(ECO), of the 2.0 partition in $(STATION)"
 
 # Plain constraints of the ECO'd top
