@@ -232,7 +232,7 @@ signoff: handoff
 		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
 		unit-clock-control unit-entry-gates gate-activity idle-power cell-count compare-views plain-sdc-check \
 		power-breakdown pin-order-station_queue pin-order-readout_router
-	$(MAKE) eco2-checks eco2-layers-cases plain-sdc-check-readout_router_eco2
+	$(MAKE) eco2-checks eco2-layers-cases gds-digest-cases plain-sdc-check-readout_router_eco2
 
 # Apply the release bars to both levels of 2.0 and to the ECO'd top, on the build that make signoff left
 release:
