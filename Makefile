@@ -226,13 +226,17 @@ SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	$(SIGNOFF) run signoff/station_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/station_queue
-	$(SIGNOFF) run signoff/readout_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router
-	$(SIGNOFF) run signoff/readout_router_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router_eco2
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-readout_router signoff-readout_router_eco2
 	$(MAKE) main-layouts-2.0 flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
 		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
 		unit-clock-control unit-entry-gates gate-activity idle-power cell-count compare-views plain-sdc-check \
 		power-breakdown pin-order-station_queue pin-order-readout_router
 	$(MAKE) eco2-checks eco2-layers-cases gds-digest-cases plain-sdc-check-readout_router_eco2
+
+# Both tops read the partition's sign-off report, so they run side by side once it is written
+.PHONY: signoff-readout_router signoff-readout_router_eco2
+signoff-readout_router signoff-readout_router_eco2: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # Apply the release bars to both levels of 2.0 and to the ECO'd top, on the build that make signoff left
 release:
