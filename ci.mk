@@ -21,7 +21,7 @@ CI_LAYOUT := place-station_queue check-placed-station_queue check-placed-cases \
 	gated-share x-check scan-shift-station_queue scripts-cases flat-cases \
 	plain-sdc-check-station_queue plain-sdc-check-cases pin-order-station_queue-placed
 CI_BENCHES := unit-clock-control unit-clock-control-cases unit-entry-gates unit-entry-gates-cases \
-	gate-activity gate-activity-cases power-breakdown-cases
+	gate-activity ci-gate-cases power-breakdown-cases
 
 ci:
 	@$(MAKE) --no-print-directory -j3 --output-sync=line ci-function ci-layout ci-benches
@@ -34,6 +34,13 @@ ci-layout:
 ci-benches:
 	@$(MAKE) --no-print-directory -j1 $(CI_BENCHES)
 	@echo "ci-benches: PASS"
+
+# Build the gate activity bench's three failing cases side by side, each in a folder of its own,
+# since each build leaves most cores idle for a while
+.PHONY: ci-gate-cases
+ci-gate-cases:
+	@$(MAKE) --no-print-directory -j3 --output-sync=target gate-activity-busy-case gate-activity-entry-case \
+		gate-activity-slot-case
 
 # Run the function checks of both levels, and the sign-off bench of revision 2.1 on its patched
 # sources (its coverage and mutants run in make signoff)
