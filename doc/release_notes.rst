@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``LANE_DISABLE`` at 0x2C, one bit per lane, so that slow control can take a track-finder lane or a neighbor link that sends junk out of service without stopping the others, and ``ID`` reads 0x52520003. It is made in metal only on the spare cells of the routed 2.0 top, and its outline, pins, abstract and partition are those of 2.0. Its clean sign-off run is that of commit 2be0dd4 (run r31); r30, at commit 29ef49a, stopped at the ECO's sign-off.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL and testbench. ``eco/rtl.patch`` and ``eco/tb.patch`` change the 2.0 files in a copy under ``build/readout_router_eco2/src``, so the main line keeps the 2.0 RTL and locked testbench and rebuilds release 2.0 exactly, which ``make main-layouts-2.0`` checks. Each lane's ``run`` input becomes ``RUN`` and not the lane's bit. The testbench adds three runs (``lane_edge``, ``lane_reset``, ``lane_idle``) and predicts each lane's candidates from the write edge W (interface specification, "Lane disable").
+- Layout. ``flow/readout_router/eco2.tcl`` connects 33 of the top's 297 spares as ``eco/lane_disable.tcl`` names them and routes only the changed nets, on the routed 2.0 database (specification, "Revision 2.1: lane disable", and runs r28 and r29). No cell is added, removed, moved or resized.
+- Masks. Metal1 to Metal5 and Via1 to Via4 change. TopMetal1, TopMetal2, their vias and the power grid are those of 2.0. The aim was Metal1 to Metal3 alone (see Known limits).
+- Views. The block's GDS, Liberty views, netlist and parasitics are renewed. Its abstract is the same file as that of 2.0, and the partition's views and GDS are those of 2.0.
+- Checks. ``readout_router-eco2`` holds the ECO to the 2.0 layout as its frozen start, with no cell added, removed, moved or resized. Own checks added: ``eco2-layers``, ``eco2-endpoints``, ``main-layouts-2.0`` and, after the release run, ``eco2-lane-gatesim`` and the partition's views and GDS in ``main-layouts-2.0``. The gate activity bench now probes the 32 lane FIFO slot and neighbor FIFO entry gates (design review, L1).
+
+Sign-off
+~~~~~~~~
+
+Run r30 gives the figures of the release run.
+
+Known limits
+~~~~~~~~~~~~
+
+- The ECO changes Metal4, Metal5, Via3 and Via4 as well as Metal1 to Metal3. The nets that it joins lose their 2.0 wires, some of which reached the upper metals, and the router moves some neighbours on those layers. Every attempt to hold the upper nets left violations at the spares' pins or made the router start afresh over the spine (run r29).
+- A ``cfg_rst_n`` that cuts off a write in its last core cycles can leave a changed value, or write another register of the port (design review, M4). This is inherited from 2.0, and the interface now asks slow control to write the RW registers again after a ``cfg_rst_n``.
+- The ECO leaves the 2.0 buffer ``rebuffer29295`` without load (M15), and its DEF lists the partition antenna diodes' supply pins only in the special nets (M19).
+- The limits of release 2.0 still hold, but for the FIFO gates' activity test, which 2.1 adds.
+
 Release 2.0
 -----------
 
