@@ -11,20 +11,22 @@ SIGNOFF = signoff
 CI := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout ci-benches ci-early check-placed-station_queue check-placed-cases
+.PHONY: ci ci-function ci-function-top ci-function-rest ci-layout ci-benches ci-early check-placed-station_queue check-placed-cases
 
-# Run three lanes side by side, each in order: the function checks, the layout and its checks,
-# and the benches of the project's own. The lanes write no file in common. Lines are written whole,
-# so the log interleaves the lanes line by line.
+# Run five lanes side by side, each in order: the function checks of the top, those of the
+# partition with the bench of revision 2.1, the layout and its checks, the benches of the
+# project's own, and the gate activity bench's failing cases. The lanes write no file in common.
+# Lines are written whole, so the log interleaves the lanes line by line.
 CI_LAYOUT := place-station_queue check-placed-station_queue check-placed-cases \
 	equiv-station_queue equiv-cases ci-early check-floorplan-station_queue check-floorplan-cases \
 	gated-share x-check scan-shift-station_queue scripts-cases flat-cases \
 	plain-sdc-check-station_queue plain-sdc-check-cases pin-order-station_queue-placed
 CI_BENCHES := unit-clock-control unit-clock-control-cases unit-entry-gates unit-entry-gates-cases \
-	gate-activity ci-gate-cases power-breakdown-cases
+	gate-activity power-breakdown-cases
 
 ci:
-	@$(MAKE) --no-print-directory -j3 --output-sync=line ci-function ci-layout ci-benches
+	@$(MAKE) --no-print-directory -j5 --output-sync=line ci-function-top ci-function-rest ci-layout ci-benches \
+		ci-gate-cases
 	@echo "ci: PASS"
 
 ci-layout:
@@ -44,8 +46,12 @@ ci-gate-cases:
 
 # Run the function checks of both levels, and the sign-off bench of revision 2.1 on its patched
 # sources (its coverage and mutants run in make signoff)
-ci-function: eco-src
+ci-function: ci-function-top ci-function-rest
+
+ci-function-top:
 	$(SIGNOFF) run signoff/readout_router.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_readout_router
+
+ci-function-rest: eco-src
 	$(SIGNOFF) run signoff/station_queue.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_station_queue
 	$(SIGNOFF) run signoff/readout_router_eco2.toml --only lock,design,bench --out $(CI)/function_readout_router_eco2
 
