@@ -286,7 +286,7 @@ Before design work the specification was checked against the requirements by wor
      - The 2.0 top came out of routing at -0.191 ns and was closed by routed repair. A metal-only change cannot add the repair's buffers, so a reroute that slows the latest paths could not be mended.
      - moderate
      - The ECO routes only its own nets, lets the router move few neighbours, keeps the lane gates off the candidate pins' paths, and keeps the new load off the register port's read path. The 20 worst setup and hold endpoints of 2.0 and of the ECO are compared in both modes at both corners.
-     - ``eco2-endpoints`` and the sign-off slack check of ``readout_router-eco2``, runs r29 and r30.
+     - ``eco2-endpoints`` and the sign-off slack check of ``readout_router-eco2``, runs r29 and r32.
    * - L4
      - ``ID`` is a constant absorbed into the read logic, so every metal revision rebuilds its changed bits from spares (in 2.1, six cells for bit 0).
      - minor
@@ -381,7 +381,7 @@ Before design work the specification was checked against the requirements by wor
      - Reports of the trial runs came from earlier databases than the one to be released.
      - moderate
      - Every check is taken from the clean run of the release.
-     - Run r30.
+     - Run r32.
    * - M19
      - The ECO stage's ``global_connect`` drops the supply pins of the 662 partition antenna diodes from the regular ``VDD`` and ``VSS`` nets of the DEF. The special nets, the GDS and LVS are unaffected.
      - minor

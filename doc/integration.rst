@@ -43,7 +43,7 @@ Revision 2.1 is release 2.0 with one register added in metal on the spare cells 
 What changes for you:
 
 - Register map. ``LANE_DISABLE`` at 0x2C takes a lane out of service, and ``ID`` reads 0x52520003. With ``LANE_DISABLE`` at 0, its reset value, the block behaves as 2.0. Slow control must write it again after every core-side reset, with the chamber masks (interface specification, sections "Registers" and "Lookup and filter").
-- Timing views. Replace the block's Liberty views, netlist and parasitics with those of 2.1. The ports' arcs differ from 2.0's by up to 0.064 ns at the slow corner and 0.021 ns at the fast corner: most at ``cfg_addr[2]``, whose flop drives two of the ECO's gates, then ``tf1_cand[36]`` and ``tf0_cand[15]`` (0.042 and 0.037 ns), whose wires the router moved, and a few picoseconds elsewhere. Time the ports again against the 2.1 views. The insertion delays are those of 2.0 (run r31).
+- Timing views. Replace the block's Liberty views, netlist and parasitics with those of 2.1. The ports' arcs differ from 2.0's by up to 0.064 ns at the slow corner and 0.021 ns at the fast corner: most at ``cfg_addr[2]``, whose flop drives two of the ECO's gates, then ``tf1_cand[36]`` and ``tf0_cand[15]`` (0.042 and 0.037 ns), whose wires the router moved, and a few picoseconds elsewhere. Time the ports again against the 2.1 views. The insertion delays are those of 2.0 (run r32).
 
 What stays as in 2.0:
 

@@ -4,7 +4,7 @@ Release notes
 Release 2.1
 -----------
 
-Release 2.1 adds ``LANE_DISABLE`` at 0x2C, one bit per lane, so that slow control can take a track-finder lane or a neighbor link that sends junk out of service without stopping the others, and ``ID`` reads 0x52520003. It is made in metal only on the spare cells of the routed 2.0 top, and its outline, pins, abstract and partition are those of 2.0. Its clean sign-off run is that of commit 2be0dd4 (run r31); r30, at commit 29ef49a, stopped at the ECO's sign-off.
+Release 2.1 adds ``LANE_DISABLE`` at 0x2C, one bit per lane, so that slow control can take a track-finder lane or a neighbor link that sends junk out of service without stopping the others, and ``ID`` reads 0x52520003. It is made in metal only on the spare cells of the routed 2.0 top, and its outline, pins, abstract and partition are those of 2.0. It is signed off at commit d3a183e (run r32). The clean runs before it stopped at the ECO's sign-off (r30, commit 29ef49a) or were cut off with their machine (r31, commit 2be0dd4).
 
 What changed
 ~~~~~~~~~~~~
@@ -18,7 +18,55 @@ What changed
 Sign-off
 ~~~~~~~~
 
-Run r30 gives the figures of the release run.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit d3a183e, with an empty ``build/`` and an empty HOME, rebuilt release 2.0 at both levels to the final DEFs of run r27 and the ECO to that of run r29's trial 19, and gave SIGNOFF PASS for ``station_queue`` (29 passed), ``readout_router`` (30 passed) and ``readout_router-eco2`` (31 passed). Every own check passed, on the 2.0 layouts and on the ECO'd top. ``--release`` then passed for all three on the same build (30, 31 and 32 passed, record included), and ``signoff/pending`` is empty (run r32).
+
+.. list-table:: Release 2.1 against 2.0 (run r32, commit d3a183e)
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.0
+   * - Sign-off setup / hold of the block
+     - +0.306 / +0.100 ns
+     - +0.304 / +0.100 ns
+   * - Flat setup / hold, flow's and sign-off extraction
+     - +0.263 / +0.086 and +0.294 / +0.084 ns
+     - +0.263 / +0.086 and +0.292 / +0.084 ns
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - not an ECO
+   * - Nets rerouted (limit 300)
+     - 292
+     - not an ECO
+   * - Spares used
+     - 33 of 297 in 10 clusters
+     - not an ECO
+   * - Full-load power, idle share
+     - 67.741 mW, 7.5%
+     - 67.7 mW, 7.5%
+   * - Workload run with SRAMs
+     - 50.552 mW
+     - 50.547 mW
+   * - IR drop, DRC, LVS
+     - 0.078%, 0, clean
+     - 0.078%, 0, clean
+   * - ``core_clk`` / ``rd_clk`` skew, flat
+     - 0.549 / 0.215 ns
+     - 0.549 / 0.215 ns
+   * - Mutants, sign-off bench
+     - 29 of 30 / 20 of 20
+     - 29 of 30 / 20 of 20
+   * - Coverage, lines / branches
+     - 99.4% / 99.1%
+     - 99.7% / 99.5%
+   * - Placed cells, spares aside
+     - 78,013 with 1,092 spares
+     - 77,980 with 1,125 spares
+   * - Synthesized cells of the top
+     - 17,339
+     - 17,366
+
+The 20 worst setup endpoints of mode func keep their 2.0 slack, and the register port's read paths in mode shift lose up to 0.24 ns but keep more than 0.8 ns (run r32, "What the reroute did to the top's worst paths").
 
 Known limits
 ~~~~~~~~~~~~

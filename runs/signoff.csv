@@ -18,6 +18,25 @@ readout_router,setup_slack_ns,0.304237
 readout_router,synth_cells,17366
 readout_router,timed_endpoints,25217
 readout_router,wire_length_um,2.89594e+06
+readout_router-eco2,bench_drain_pct,100
+readout_router-eco2,bench_idle_end_ns,32902
+readout_router-eco2,bench_idle_start_ns,28644
+readout_router-eco2,bench_latency_cycles,9
+readout_router-eco2,bench_load_end_ns,52978
+readout_router-eco2,bench_load_start_ns,15550
+readout_router-eco2,cell_area_um2,548762
+readout_router-eco2,core_area_um2,6.801e+06
+readout_router-eco2,die_area_um2,6.92359e+06
+readout_router-eco2,excepted_endpoints,7746
+readout_router-eco2,exceptions,17
+readout_router-eco2,hold_slack_ns,0.099867
+readout_router-eco2,max_delays_ns,8.3
+readout_router-eco2,period_ns,8.3167
+readout_router-eco2,power_mw,50.5515
+readout_router-eco2,setup_slack_ns,0.306184
+readout_router-eco2,synth_cells,17339
+readout_router-eco2,timed_endpoints,25241
+readout_router-eco2,wire_length_um,2.90885e+06
 station_queue,bench_drain_pct,100
 station_queue,bench_idle_end_ns,32902
 station_queue,bench_idle_start_ns,28644
