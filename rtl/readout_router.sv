@@ -108,6 +108,7 @@ module readout_router
   logic [STATIONS-1:0][CHAMBERS-1:0]            st_xoff;
   logic [STATIONS-1:0]                          slice_holding;
   logic                                         run;
+  logic [LANES-1:0]                             lane_disable;
   logic [OVR_BITS-1:0]                          gate_override;
   logic                                         map_busy;
   logic                                         map_strobe_next;
@@ -210,7 +211,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[0]),
     .rst_n(core_side_rst_n),
-    .run(run),
+    .run(run && !lane_disable[0]),
     .cand(lane_cand[0]),
     .cand_valid(lane_cand_valid[0]),
     .map_strobe_next(map_strobe_next),
@@ -233,7 +234,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[1]),
     .rst_n(core_side_rst_n),
-    .run(run),
+    .run(run && !lane_disable[1]),
     .cand(lane_cand[1]),
     .cand_valid(lane_cand_valid[1]),
     .map_strobe_next(map_strobe_next),
@@ -256,7 +257,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[2]),
     .rst_n(core_side_rst_n),
-    .run(run),
+    .run(run && !lane_disable[2]),
     .cand(lane_cand[2]),
     .cand_valid(lane_cand_valid[2]),
     .map_strobe_next(map_strobe_next),
@@ -279,7 +280,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[3]),
     .rst_n(core_side_rst_n),
-    .run(run),
+    .run(run && !lane_disable[3]),
     .cand(lane_cand[3]),
     .cand_valid(lane_cand_valid[3]),
     .map_strobe_next(map_strobe_next),
@@ -379,6 +380,7 @@ module readout_router
     .filter_count_clear(filter_count_clear),
     .stage_full_clear(stage_full_clear),
     .chamber_mask(chamber_mask),
+    .lane_disable(lane_disable),
     .history_live(history_live),
     .station_in_reset(~station_core_rst_n),
     .lane_input_valid(lane_input_valid),

@@ -19,6 +19,7 @@ module reg_file
   output logic                              filter_count_clear,
   output logic [STATIONS-1:0]               stage_full_clear,
   output logic [STATIONS-1:0][CHAMBERS-1:0] chamber_mask,
+  output logic [LANES-1:0]                  lane_disable,
   input  logic                              history_live,
   input  logic [STATIONS-1:0]               station_in_reset,
   input  logic [LANES-1:0]                  lane_input_valid,
@@ -122,6 +123,15 @@ module reg_file
           chamber_mask[s] <= access_write_data[CHAMBERS-1:0];
         end
       end
+    end
+  end
+
+  // Write the lane disables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_disable <= '0;
+    end else if (write_fire && (access_address == REG_LANE_DISABLE)) begin
+      lane_disable <= access_write_data[LANES-1:0];
     end
   end
 
@@ -299,6 +309,9 @@ module reg_file
       end
       REG_MAP_RDATA_HI: begin
         read_data = map_read_data[63:32];
+      end
+      REG_LANE_DISABLE: begin
+        read_data[LANES-1:0] = lane_disable;
       end
       default: begin
         case (group)

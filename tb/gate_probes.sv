@@ -8,11 +8,18 @@ module gate_probe #(parameter bit ON_CELL = 1'b1) (input wire clk);
   import gate_watch_pkg::*;
 
   int  region;
+  int  side;
+  int  entry;
   real now;
 
-  initial register($sformatf("%m"), ON_CELL, region);
+  initial begin
+    region = -1;
+    register_entry($sformatf("%m"), ON_CELL, side, entry);
+    if (side < 0) register($sformatf("%m"), ON_CELL, region);
+  end
 
   always @(posedge clk) begin
+    if (side >= 0) nbr_entry_pulses[side][entry]++;
     if (region >= 0 && (ON_CELL || cell_probes[region] == 0)) begin
       now = $realtime;
       pulse_ps[region] = longint'($floor(now * 1000.0 + 0.5));

@@ -20,6 +20,11 @@ package gate_watch_pkg;
   int     pin_probes [REGIONS] = '{default: 0};
   int     stray_probes = 0;
 
+  localparam int NEIGHBOR_ENTRIES = 8;
+  longint nbr_entry_pulses [2][NEIGHBOR_ENTRIES] = '{default: '{default: 0}};
+  int     nbr_entry_probes [2][NEIGHBOR_ENTRIES] = '{default: '{default: 0}};
+  int     nbr_entry_strays = 0;
+
   function automatic string region_name(int r);
     string names [REGIONS] = '{"lane0", "lane1", "lane2", "lane3", "filter", "regs", "station0", "station1",
                                "station2", "station3", "rd0", "rd1", "rd2", "rd3", "nbrw", "nbre"};
@@ -46,6 +51,41 @@ package gate_watch_pkg;
     if (region < 0) stray_probes++;
     else if (on_cell) cell_probes[region]++;
     else pin_probes[region]++;
+  endfunction
+
+  // Read the number that follows a tag in a path, -1 if there is none
+  function automatic int number_after(string text, string tag);
+    int value;
+    int digits;
+    for (int i = 0; i + tag.len() <= text.len(); i++) begin
+      if (text.substr(i, i + tag.len() - 1) == tag) begin
+        value = 0;
+        digits = 0;
+        for (int k = i + tag.len(); k < text.len() && text[k] >= "0" && text[k] <= "9"; k++) begin
+          value = 10 * value + int'(text[k] - "0");
+          digits++;
+        end
+        if (digits > 0) return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Find the neighbor FIFO entry of a gate cell probe, side -1 for any other probe
+  function automatic void register_entry(string path, bit on_cell, output int side, output int entry);
+    side = -1;
+    entry = -1;
+    if (!on_cell || !contains(path, "g_entry[")) return;
+    if (contains(path, "u_link_west.")) side = 0;
+    else if (contains(path, "u_link_east.")) side = 1;
+    else return;
+    entry = number_after(path, "g_entry[");
+    if (entry < 0 || entry >= NEIGHBOR_ENTRIES) begin
+      nbr_entry_strays++;
+      side = -1;
+      return;
+    end
+    nbr_entry_probes[side][entry]++;
   endfunction
 
 endpackage
@@ -245,9 +285,18 @@ module readout_router_tb;
   bit          bc_seen [int];
   longint      port_transfers [STATIONS][CHAMBERS];
 
-  // Time the chamber mask writes
+  // Time the chamber mask and lane disable writes
   longint      mask_write_edge;
+  longint      lane_write_edge;
   longint      ack_rise_ps;
+
+  // Watch the neighbor FIFO entry gates
+  bit          nbr_entries_watched;
+  bit          nbr_entries_on;
+  longint      nbr_entry_seen [2][NEIGHBOR_ENTRIES];
+  int          nbr_entry_next [2];
+  int          nbr_entry_failures [2];
+  longint      nbr_written [2];
 
   // Convert times
   // Copy $realtime to a real first, because Verilator drops its fraction inside a cast.
@@ -308,6 +357,12 @@ module readout_router_tb;
     errors++;
     if (errors <= 60)
       $display("ERROR run %s t=%0.3f ns port %s expected %s seen %s", test_name, $realtime, port, expected, seen);
+  endfunction
+
+  // Pick one of two texts
+  // A ternary of string literals of unequal length pads the shorter one in Verilator.
+  function automatic string either(bit condition, string yes, string no);
+    return condition ? yes : no;
   endfunction
 
   function automatic void note(string text);
@@ -452,17 +507,33 @@ module readout_router_tb;
         break;
       end
     end while (cfg_ack !== 1'b0);
-    if (mask_access) check_mask_ack(mask_write_edge, $sformatf("CHAMBER_MASK[%0d] write", addr - REG_CHAMBER_MASK));
+    if (mask_access) check_mask_ack(mask_write_edge, {write_name(addr), " write"});
   endtask
 
-  // Schedule a chamber mask write in the model
+  // Name a register whose write edge the bench times
+  function automatic string write_name(logic [7:0] addr);
+    if (addr == REG_LANE_DISABLE) return "LANE_DISABLE";
+    return $sformatf("CHAMBER_MASK[%0d]", addr - REG_CHAMBER_MASK);
+  endfunction
+
+  function automatic void schedule_write(logic [7:0] addr, logic [31:0] data, longint write_edge);
+    if (addr == REG_LANE_DISABLE) begin
+      lane_write_edge = write_edge;
+      model.write_lane_disable(data[3:0], write_edge);
+    end else begin
+      model.write_chamber_mask(int'(addr - REG_CHAMBER_MASK), data[7:0], write_edge);
+    end
+  endfunction
+
+  // Schedule a chamber mask or lane disable write in the model
   // Called at the cfg_clk edge that takes the access. No core edge coincides with it, so the
   // write edge is the fourth core edge after now.
   function automatic bit take_mask_write(bit write, logic [7:0] addr, logic [31:0] data);
-    if (!write || addr < REG_CHAMBER_MASK || addr >= REG_CHAMBER_MASK + STATIONS) return 1'b0;
+    if (!write) return 1'b0;
+    if (addr != REG_LANE_DISABLE && (addr < REG_CHAMBER_MASK || addr >= REG_CHAMBER_MASK + STATIONS)) return 1'b0;
     mask_write_edge = core_edges_by(now_ps()) + 4;
     ack_rise_ps = -1;
-    model.write_chamber_mask(int'(addr - REG_CHAMBER_MASK), data[7:0], mask_write_edge);
+    schedule_write(addr, data, mask_write_edge);
     return 1'b1;
   endfunction
 
@@ -667,6 +738,9 @@ module readout_router_tb;
     rd_half_next = rd_half;
     nbr_half[0] = 6238;
     nbr_half[1] = 6238;
+    // Slow the neighbor clocks to 80.0 MHz in the lane edge run, so that their phase to core_clk and
+    // cfg_clk drifts by a core cycle in about 4 us. At 80.16 MHz it takes about 100 us.
+    if (test_name == "lane_edge") nbr_half = '{6250, 6250};
     cfg_half = 24950;
     core_start = 4000;
     rd_start = 5001;
@@ -906,6 +980,7 @@ module readout_router_tb;
     nbr_edge_at[w] = now_ps();
     nbr_need[w] = nbr_taken[w];
     nbr_taken[w] = accepting && nbr_valid[w] === 1'b1;
+    if (nbr_taken[w]) nbr_written[w]++;
     nbr_pins_nbr[w] = {nbr_pins_nbr[w][2:0], own};
     core_pins_nbr[w] = {core_pins_nbr[w][2:0], core_rst_n};
     // The entry is written at the next neighbor edge, and its pointer passes three core flops
@@ -1115,6 +1190,17 @@ module readout_router_tb;
         fail($sformatf("clock gate %s", region_name(r)), "a probe on its gate cell or its macro clock pin", "none");
       if (!watched[r]) unseen = {unseen, " ", region_name(r)};
     end
+    nbr_entries_watched = 1'b0;
+    if (cells == REGIONS) begin
+      nbr_entries_watched = 1'b1;
+      for (int w = 0; w < 2; w++)
+        for (int e = 0; e < NEIGHBOR_ENTRIES; e++)
+          if (nbr_entry_probes[w][e] != 1) begin
+            fail($sformatf("%s FIFO entry %0d gate probe", w == 0 ? "nbrw" : "nbre", e), "one gate cell", $sformatf("%0d", nbr_entry_probes[w][e]));
+            nbr_entries_watched = 1'b0;
+          end
+      if (nbr_entry_strays > 0) fail("neighbor FIFO entry gate probes", "every entry in range", $sformatf("%0d outside", nbr_entry_strays));
+    end
     if (stray_probes > 0) note($sformatf("%0d gate cells outside the regions are not watched", stray_probes));
     if (cells == 0) note({"gate cells not found, gates watched at the partition and map SRAM clock pins; not watched:", unseen});
     else note("every clock gate watched at its cell");
@@ -1235,6 +1321,48 @@ module readout_router_tb;
   function automatic void check_neighbor_gate(int w);
     if (gates_armed && watched[REGION_NEIGHBOR + w] && nbr_need[w] && pulse_ps[REGION_NEIGHBOR + w] != nbr_edge_at[w])
       gate_closed(REGION_NEIGHBOR + w, $sformatf("neighbor edge at %0d ps", nbr_edge_at[w]));
+    if (gates_armed && nbr_entries_watched && nbr_entries_on) check_neighbor_entries(w);
+  endfunction
+
+  // Check the neighbor FIFO entry gates at each neighbor edge
+  // An edge that writes a candidate opens exactly the next entry's gate, and any other edge none.
+  // Only the first few failures of a side are reported one by one, and the rest in one line when
+  // the checks stop, so that the other checks still show within the bench's print limit.
+  function automatic void check_neighbor_entries(int w);
+    int opened;
+    longint count;
+    string side;
+    string expected;
+    side = w == 0 ? "nbrw" : "nbre";
+    opened = -1;
+    count = 0;
+    for (int e = 0; e < NEIGHBOR_ENTRIES; e++) begin
+      if (nbr_entry_pulses[w][e] != nbr_entry_seen[w][e]) opened = e;
+      count += nbr_entry_pulses[w][e] - nbr_entry_seen[w][e];
+      nbr_entry_seen[w][e] = nbr_entry_pulses[w][e];
+    end
+    expected = "";
+    if (nbr_need[w] && (count != 1 || (nbr_entry_next[w] >= 0 && opened != nbr_entry_next[w])))
+      expected = $sformatf("one pulse%s for the write at the neighbor edge of %0d ps",
+                           nbr_entry_next[w] >= 0 ? $sformatf(", at entry %0d,", nbr_entry_next[w]) : "", nbr_edge_at[w]);
+    if (!nbr_need[w] && count != 0)
+      expected = $sformatf("no pulse at the neighbor edge of %0d ps, which writes nothing", nbr_edge_at[w]);
+    if (nbr_need[w] && count == 1) nbr_entry_next[w] = (opened + 1) % NEIGHBOR_ENTRIES;
+    if (expected == "") return;
+    nbr_entry_failures[w]++;
+    if (nbr_entry_failures[w] <= 4)
+      fail($sformatf("%s FIFO entry gates", side), expected, $sformatf("%0d pulses, the last at entry %0d", count, opened));
+  endfunction
+
+  // Start or stop the entry gate checks from the present counts
+  function automatic void watch_neighbor_entries(bit on);
+    nbr_entries_on = on;
+    nbr_entry_seen = nbr_entry_pulses;
+    nbr_entry_next = '{-1, -1};
+    for (int w = 0; w < 2 && !on; w++)
+      if (nbr_entry_failures[w] > 4)
+        fail($sformatf("%s FIFO entry gates", w == 0 ? "nbrw" : "nbre"), "no failure beyond those shown",
+             $sformatf("%0d more", nbr_entry_failures[w] - 4));
   endfunction
 
   // Wait until the last key has expired
@@ -1796,40 +1924,47 @@ module readout_router_tb;
     reset_masks();
   endtask
 
-  // Raise a chamber mask write on the register port
-  task automatic raise_mask_write(int s, logic [7:0] value);
+  // Raise a write on the register port
+  task automatic raise_write(logic [7:0] addr, logic [31:0] data);
     @(negedge cfg_clk);
     cfg_we = 1'b1;
-    cfg_addr = 8'(REG_CHAMBER_MASK + s);
-    cfg_wdata = {24'h0, value};
+    cfg_addr = addr;
+    cfg_wdata = data;
     cfg_req = 1'b1;
   endtask
 
   // Write a chamber mask across a core reset
+  task automatic mask_across_reset(int s, logic [7:0] value, int mode);
+    write_across_reset("core_rst_n", 8'(REG_CHAMBER_MASK + s), {24'h0, value}, mode);
+  endtask
+
+  // Write a register across a reset of the core or of the register port
   // Mode 0 raises cfg_req inside the reset and mode 1 just after it. Modes 2 and 3 let the reset
   // cut a taken write two core edges before and after its write edge, holding cfg_req, and mode 4
   // cuts it before the write edge and drops cfg_req inside the reset.
-  task automatic mask_across_reset(int s, logic [7:0] value, int mode);
+  task automatic write_across_reset(string pin, logic [7:0] addr, logic [31:0] data, int mode);
     longint fall;
     longint rise;
     longint take_ps;
     longint write_edge;
     int edges;
+    string what;
+    what = $sformatf("%s write across a %s reset, mode %0d", write_name(addr), pin, mode);
 
     if (mode >= 2) begin
-      raise_mask_write(s, value);
+      raise_write(addr, data);
       @(posedge cfg_clk);
       write_edge = core_edges_by(now_ps()) + 4;
-      model.write_chamber_mask(s, value, write_edge);
+      schedule_write(addr, data, write_edge);
       fall = clear_time(core_edge_ps(write_edge + (mode == 3 ? 2 : -2)) + 1_000);
     end else begin
       fall = clear_time(now_ps() + 1);
     end
     wait_until_ps(fall);
-    set_pin("core_rst_n", 1'b0);
+    set_pin(pin, 1'b0);
     if (mode == 0) begin
       wait_until_ps(clear_time(fall + 60_000));
-      raise_mask_write(s, value);
+      raise_write(addr, data);
     end
     if (mode == 4) begin
       wait_until_ps(clear_time(fall + 60_000));
@@ -1839,13 +1974,13 @@ module readout_router_tb;
     end
     rise = clear_time(fall + 250_000);
     wait_until_ps(rise);
-    set_pin("core_rst_n", 1'b1);
-    if (mode == 1) raise_mask_write(s, value);
+    set_pin(pin, 1'b1);
+    if (mode == 1) raise_write(addr, data);
 
     if (mode == 4) begin
       repeat (24) begin
         @(posedge cfg_clk);
-        if (cfg_ack !== 1'b0) fail("cfg_ack after a core reset with cfg_req low", "0", "1");
+        if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack after a %s reset with cfg_req low", pin), "0", "1");
       end
       return;
     end
@@ -1854,19 +1989,18 @@ module readout_router_tb;
     take_ps = cfg_edge_after(rise, 3);
     write_edge = core_edges_by(take_ps) + 4;
     ack_rise_ps = -1;
-    model.write_chamber_mask(s, value, write_edge);
+    schedule_write(addr, data, write_edge);
     edges = 0;
     do begin
       @(posedge cfg_clk);
       edges++;
     end while (cfg_ack !== 1'b1 && edges < 64);
-    if (cfg_ack !== 1'b1) fail($sformatf("cfg_ack (mask write across a core reset, mode %0d)", mode), "1", "0");
+    if (cfg_ack !== 1'b1) fail($sformatf("cfg_ack (%s)", what), "1", "0");
     @(negedge cfg_clk);
     cfg_req = 1'b0;
     do @(posedge cfg_clk); while (cfg_ack !== 1'b0);
-    check_mask_ack(write_edge, $sformatf("CHAMBER_MASK[%0d] write across a core reset, mode %0d", s, mode));
-    note($sformatf("mask write across a core reset, mode %0d: taken at %0d ps, write edge %0d, cfg_ack at %0d ps",
-                   mode, take_ps, write_edge, ack_rise_ps));
+    check_mask_ack(write_edge, what);
+    note($sformatf("%s: taken at %0d ps, write edge %0d, cfg_ack at %0d ps", what, take_ps, write_edge, ack_rise_ps));
   endtask
 
   // Send chamber c to every station, then chamber s to station s alone
@@ -2901,7 +3035,7 @@ module readout_router_tb;
   task automatic run_map();
     logic [63:0] words [4];
     logic [31:0] data;
-    int addresses [$] = '{8'h0A, 8'h0B, 8'h0F, 8'h2C, 8'h2F, 8'h40, 8'h80, 8'hFF};
+    int addresses [$] = '{8'h0A, 8'h0B, 8'h0F, 8'h2D, 8'h2E, 8'h2F, 8'h40, 8'h80, 8'hFF};
     logic [7:0] masks [STATIONS] = '{8'h3C, 8'hC3, 8'h5A, 8'hA5};
 
     note("reset values");
@@ -2916,6 +3050,7 @@ module readout_router_tb;
     reg_expect(REG_MAP_RDATA_LO, 32'h0, "MAP_RDATA_LO");
     reg_expect(REG_MAP_RDATA_HI, 32'h0, "MAP_RDATA_HI");
     for (int s = 0; s < STATIONS; s++) reg_expect(8'(REG_CHAMBER_MASK + s), 32'h0, $sformatf("CHAMBER_MASK[%0d]", s));
+    reg_expect(REG_LANE_DISABLE, 32'h0, "LANE_DISABLE");
     check_counters("reset");
 
     note("register widths");
@@ -3185,6 +3320,734 @@ module readout_router_tb;
     traffic_masks();
   endtask
 
+  // Write LANE_DISABLE
+  task automatic lane_write(logic [3:0] value);
+    reg_write(REG_LANE_DISABLE, {28'h0, value});
+  endtask
+
+  // Send one candidate on any lane at its next clock cycle
+  function automatic void send_lane(int lane, logic [39:0] cand);
+    if (lane < 2) plan_track(lane, cand);
+    else plan_neighbor(lane - 2, cand);
+  endfunction
+
+  // Load the words of the lane disable runs
+  task automatic load_lane_map();
+    int list [$];
+    void'(indices_from(MAP_SINGLE, 8, list));
+    void'(indices_from(MAP_MIXED, 10, list));
+    list.push_back(MAP_OWNER_WEST);
+    list.push_back(MAP_OWNER_EAST);
+    list.push_back(MAP_OWNER_NONE);
+    list.push_back(MAP_NO_STATION);
+    list.push_back(MAP_S0_C0);
+    list.push_back(MAP_S0_C3);
+    list.push_back(MAP_ALL);
+    load_map(list);
+    use_indices('{MAP_MIXED, MAP_MIXED + 1, MAP_MIXED + 2, MAP_MIXED + 3, MAP_MIXED + 5, MAP_MIXED + 7,
+                  MAP_OWNER_NONE, MAP_NO_STATION});
+  endtask
+
+  // Build one candidate of an edge stream
+  // Kind 0 asks for the lane's own station, kind 1 is an owner drop and kind 2 a no-station drop,
+  // so that each candidate shows either at a port or in a counter.
+  function automatic logic [39:0] stream_cand(int lane, int kind, int k);
+    if (kind == 0) return plain_cand(MAP_SINGLE + k % CHAMBERS, 4'(1 << lane));
+    if (kind == 1) return plain_cand(MAP_OWNER_WEST + k % 3, 4'hF);
+    return plain_cand(MAP_NO_STATION, 4'hF);
+  endfunction
+
+  // Plan a candidate in every cycle of a lane's clock
+  function automatic void plan_stream(int lane, int length, int shift, ref logic [39:0] stream [$], ref int kinds [$]);
+    stream.delete();
+    kinds.delete();
+    for (int k = 0; k < length; k++) begin
+      kinds.push_back((k + shift) % 3);
+      stream.push_back(stream_cand(lane, kinds[k], k));
+      send_lane(lane, stream[k]);
+    end
+  endfunction
+
+  // Read a lane's disable edge off its stream
+  // A candidate whose first lane edge is the write edge or earlier must be judged with the old bit,
+  // and one from the next edge on with the new bit. Requests show at the lane's own station, and
+  // the drops in the counters, which the caller compares with the model.
+  function automatic void judge_stream(int lane, logic [39:0] stream [$], int kinds [$], longint write_edge,
+                                       bit old_off, bit new_off, string where, output logic [2:0] kinds_at [2]);
+    candidate_c item;
+    bit off;
+    bit expected_off;
+    longint first_edge;
+    longint last_edge;
+    longint last_old;
+    longint first_new;
+    int wrong;
+
+    first_edge = -1;
+    last_edge = -1;
+    last_old = -1;
+    first_new = -1;
+    wrong = 0;
+    kinds_at[0] = 3'b000;
+    kinds_at[1] = 3'b000;
+    foreach (stream[k]) begin
+      item = find_candidate(lane, stream[k]);
+      if (item == null) begin
+        fail($sformatf("model check: %s", where), $sformatf("candidate %0d of the stream sampled", k), "never");
+        continue;
+      end
+      if (first_edge < 0) first_edge = item.sample_edge;
+      last_edge = item.sample_edge;
+      if (item.sample_edge == write_edge) kinds_at[0][kinds[k]] = 1'b1;
+      if (item.sample_edge == write_edge + 1) kinds_at[1][kinds[k]] = 1'b1;
+      expected_off = item.sample_edge <= write_edge ? old_off : new_off;
+      if ((item.outcome == OUTCOME_DISABLED) != expected_off)
+        fail($sformatf("model check: %s", where), $sformatf("the candidate of lane edge %0d %s", item.sample_edge,
+             either(expected_off, "disabled", "taken")), item.outcome.name());
+      if (kinds[k] != 0) continue;
+
+      off = !bc_seen.exists(lane * 4096 + int'(stream[k][39:28]));
+      if (off == old_off) last_old = item.sample_edge;
+      else if (first_new < 0) first_new = item.sample_edge;
+      if (off != expected_off) begin
+        if (wrong == 0)
+          fail($sformatf("st%0d_req, lane %0d %s at write edge %0d (%s)", lane, lane, either(new_off, "disabled", "enabled"),
+                         write_edge, where),
+               $sformatf("%s for candidates whose lane edge 1 is %0d or earlier, %s from edge %0d",
+                         either(old_off, "no request", "requests"), write_edge, either(new_off, "none", "requests"), write_edge + 1),
+               $sformatf("%s for the candidate of lane edge %0d", either(off, "no request", "a request"), item.sample_edge));
+        wrong++;
+      end
+    end
+    if (first_edge >= write_edge || last_edge <= write_edge + 1)
+      fail($sformatf("model check: %s", where), $sformatf("lane edges around write edge %0d", write_edge),
+           $sformatf("edges %0d to %0d", first_edge, last_edge));
+    note($sformatf("%s: write edge %0d, old bit seen up to lane edge %0d, new from %0d, kinds at W and W+1 %b %b",
+                   where, write_edge, last_old, first_new, kinds_at[0], kinds_at[1]));
+  endfunction
+
+  // Find the first rising edge of a clock after t
+  function automatic longint rise_after(longint t, longint start, longint half);
+    if (t < start) return start;
+    return start + ((t - start) / (2 * half) + 1) * 2 * half;
+  endfunction
+
+  // Predict the write edge of a register write started at t
+  // The access is raised at the next cfg_clk fall and taken at the rise after it.
+  function automatic longint predict_write_edge(longint t);
+    return core_edges_by(rise_after(t, cfg_start + cfg_half, cfg_half) + cfg_half) + 4;
+  endfunction
+
+  // Predict the lane edge 1 of each candidate of a stream planned at t
+  function automatic void predict_stream(int lane, longint t, int length, ref longint edges [$]);
+    longint sample;
+    longint period;
+    edges.delete();
+    if (lane < 2) begin
+      sample = core_edges_by(rise_after(t, core_start + core_half, core_half)) + 1;
+      for (int k = 0; k < length; k++) edges.push_back(sample + k);
+    end else begin
+      period = 2 * nbr_half[lane - 2];
+      sample = rise_after(t, nbr_start[lane - 2] + nbr_half[lane - 2], nbr_half[lane - 2]) + nbr_half[lane - 2];
+      for (int k = 0; k < length; k++) edges.push_back(core_edges_by(sample + k * period + period) + 4);
+    end
+  endfunction
+
+  // Stream one lane across a LANE_DISABLE write in mid-traffic
+  // The stream and the write are timed so that consecutive candidates take lane edges W and W + 1,
+  // the first of them of the given kind.
+  task automatic lane_edge_stream(int lane, logic [3:0] value, int kind, string where, output logic [2:0] kinds_at [2]);
+    localparam int LENGTH = 40;
+    logic [39:0] stream [$];
+    int kinds [$];
+    longint edges [$];
+    longint plan_ps;
+    longint write_ps;
+    longint write_edge;
+    int at;
+    int shift;
+    bit old_off;
+
+    old_off = model.lane_disable[lane];
+    if (old_off == value[lane]) fail($sformatf("model check: %s", where), $sformatf("a change of lane %0d", lane), "none");
+    traffic(1'b1, 25, 25);
+    wait_plans();
+
+    // Look ahead for a start with candidates at both edges
+    at = -1;
+    for (int j = 0; j < 200 && at < 0; j++) begin
+      plan_ps = clear_time(now_ps() + 1_000 + longint'(j) * 2 * cfg_half);
+      write_ps = clear_time(plan_ps + 4 * 2 * core_half);
+      write_edge = predict_write_edge(write_ps);
+      predict_stream(lane, plan_ps, LENGTH, edges);
+      for (int k = 3; k < LENGTH - 4; k++)
+        if (edges[k] == write_edge && edges[k + 1] == write_edge + 1) at = k;
+    end
+    if (at < 0) begin
+      fail($sformatf("model check: %s", where), "a stream start with candidates at lane edges W and W + 1", "none within 10 us");
+      at = 0;
+    end
+    shift = (kind - at % 3 + 3) % 3;
+
+    bc_seen.delete();
+    bc_log_on = 1'b1;
+    wait_until_ps(plan_ps);
+    plan_stream(lane, LENGTH, shift, stream, kinds);
+    wait_until_ps(write_ps);
+    lane_write(value);
+    if (lane_write_edge != write_edge)
+      fail($sformatf("model check: %s", where), $sformatf("write edge %0d as predicted", write_edge), $sformatf("%0d", lane_write_edge));
+    wait_plans();
+    traffic(1'b0);
+    wait_drained(where);
+    bc_log_on = 1'b0;
+    judge_stream(lane, stream, kinds, lane_write_edge, old_off, value[lane], where, kinds_at);
+    check_counters(where);
+  endtask
+
+  // Check LANE_DISABLE and ID at the register port
+  task automatic lane_registers();
+    note("LANE_DISABLE and ID");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_LANE_DISABLE, 32'h0, "LANE_DISABLE reset value");
+    reg_write(REG_LANE_DISABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_LANE_DISABLE, 32'h0000_000F, "LANE_DISABLE after writing all ones");
+    reg_write(REG_LANE_DISABLE, 32'hFFFF_FFF0);
+    reg_expect(REG_LANE_DISABLE, 32'h0, "LANE_DISABLE after writing ones above bit 3");
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(REG_LANE_DISABLE, 32'h5A5A_5A50 | 32'(1 << l));
+      reg_expect(REG_LANE_DISABLE, 32'(1 << l), $sformatf("LANE_DISABLE with bit %0d written", l));
+    end
+    reg_write(REG_LANE_DISABLE, 32'h0000_000A);
+    reg_expect(8'(REG_CHAMBER_MASK + 3), 32'h0, "CHAMBER_MASK[3] beside LANE_DISABLE");
+    reg_expect(8'h2D, 32'h0, "unlisted 0x2d beside LANE_DISABLE");
+    reg_expect(REG_ID, ID_VALUE, "ID with lanes disabled");
+    reg_expect(REG_LANE_DISABLE, 32'h0000_000A, "LANE_DISABLE read back");
+    lane_write(4'h0);
+    reg_expect(REG_LANE_DISABLE, 32'h0, "LANE_DISABLE cleared");
+  endtask
+
+  // Send each lane a request and an owner drop, and check them against the register value
+  task automatic send_lane_probes(logic [3:0] disabled, string where);
+    logic [39:0] probes [LANES];
+    logic [39:0] owners [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      probes[lane] = plain_cand(MAP_SINGLE + 2 * lane, 4'(1 << lane));
+      owners[lane] = plain_cand(MAP_OWNER_EAST, 4'hF);
+      send_lane(lane, probes[lane]);
+      send_lane(lane, owners[lane]);
+    end
+    wait_plans();
+    wait_core(30);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_outcome($sformatf("lane %0d request, LANE_DISABLE 0x%h (%s)", lane, disabled, where), lane, probes[lane],
+                     disabled[lane] ? OUTCOME_DISABLED : OUTCOME_PUSH);
+      expect_outcome($sformatf("lane %0d owner word, LANE_DISABLE 0x%h (%s)", lane, disabled, where), lane, owners[lane],
+                     disabled[lane] ? OUTCOME_DISABLED : OUTCOME_OWNER);
+    end
+    wait_drained(where);
+    check_counters(where);
+  endtask
+
+  // Disable a congested lane, so that requests decided before the write still wait in its FIFO
+  task automatic lane_backlog(int lane);
+    candidate_c pushed;
+    candidate_c item;
+    int in_flight;
+    string where;
+    where = $sformatf("lane %0d FIFO backlog across a disable", lane);
+    note(where);
+    for (int k = 0; k < (lane < 2 ? 40 : 30); k++) begin
+      if (lane < 2) begin
+        plan_track(lane, plain_cand(k % 2 ? MAP_S0_C0 : MAP_S0_C3, 4'h1));
+        if (k % 2 == 0) plan_track(1 - lane, plain_cand(MAP_S0_C3, 4'h1));
+        else plan_track_gap(1 - lane, 1);
+      end else begin
+        plan_neighbor(lane - 2, plain_cand(k % 2 ? MAP_S0_C3 : MAP_S0_C0, 4'h1));
+      end
+    end
+    if (lane >= 2)
+      for (int k = 0; k < 49; k++) begin
+        plan_track(0, plain_cand(MAP_S0_C0, 4'h1));
+        plan_track(1, plain_cand(MAP_S0_C3, 4'h1));
+      end
+    wait_core(16);
+    lane_write(4'(1 << lane));
+
+    // Find the last push before the write edge and the candidates still in the lookup at it
+    pushed = null;
+    in_flight = 0;
+    foreach (model.by_id[id]) begin
+      item = model.by_id[id];
+      if (item.lane != lane || item.outcome == OUTCOME_PENDING || item.sample_edge > lane_write_edge) continue;
+      if (item.outcome == OUTCOME_DISABLED) continue;
+      if (item.decide_edge > lane_write_edge) in_flight++;
+      else if (item.outcome == OUTCOME_PUSH && (pushed == null || item.decide_edge > pushed.decide_edge)) pushed = item;
+    end
+    if (pushed == null || pushed.fifo_before < 2)
+      fail($sformatf("model check: %s", where), "two earlier requests in the lane FIFO at the write edge", "fewer");
+    if (in_flight == 0)
+      fail($sformatf("model check: %s", where), "candidates taken by the write edge and decided after it", "none");
+    note($sformatf("%s: write edge %0d, %0d requests in the FIFO at the last push before it, %0d candidates in the lookup",
+                   where, lane_write_edge, pushed == null ? 0 : pushed.fifo_before + 1, in_flight));
+    wait_drained(where);
+    lane_write(4'h0);
+    check_counters(where);
+  endtask
+
+  // Hold copies of every lane in the queues while every lane is disabled
+  task automatic lane_queued();
+    note("queued copies across a disable of every lane");
+    for (int s = 0; s < STATIONS; s++) set_xoff(s, 8'hFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_lane(lane, plain_cand(MAP_ALL, 4'hF));
+      send_lane(lane, plain_cand(MAP_MIXED + lane, 4'hF));
+    end
+    wait_plans();
+    wait_core(60);
+    lane_write(4'hF);
+    for (int s = 0; s < STATIONS; s++) set_xoff(s, 8'h00);
+    wait_drained("queued copies across a disable");
+    lane_write(4'h0);
+    check_counters("queued copies across a disable");
+  endtask
+
+  // Keep a lane's keys in the history across its disable
+  task automatic lane_history(int lane);
+    logic [39:0] key;
+    logic [39:0] fresh;
+    longint push_edge;
+    int other;
+    other = lane == 0 ? 1 : 0;
+    note($sformatf("lane %0d: history across a disable", lane));
+    key = plain_cand(MAP_SINGLE + lane, 4'hF);
+    fresh = plain_cand(MAP_SINGLE + 4 + lane, 4'hF);
+    send_lane(lane, key);
+    wait_plans();
+    wait_core(24);
+    expect_outcome($sformatf("lane %0d key before the disable", lane), lane, key, OUTCOME_PUSH);
+    push_edge = find_candidate(lane, key).decide_edge;
+
+    lane_write(4'(1 << lane));
+    send_lane(lane, key);
+    send_lane(lane, fresh);
+    wait_plans();
+    wait_core(24);
+    expect_outcome($sformatf("lane %0d key while disabled", lane), lane, key, OUTCOME_DISABLED);
+    expect_outcome($sformatf("lane %0d new key while disabled", lane), lane, fresh, OUTCOME_DISABLED);
+
+    lane_write(4'h0);
+    send_lane(lane, key);
+    wait_plans();
+    wait_core(24);
+    if (model.edge_now - push_edge > HISTORY_LIFETIME - 20)
+      fail($sformatf("model check: lane %0d history", lane), "a repeat inside the key's lifetime",
+           $sformatf("%0d edges", model.edge_now - push_edge));
+    expect_outcome($sformatf("lane %0d key pushed before the disable, enabled again", lane), lane, key, OUTCOME_DUPLICATE);
+    send_lane(other, fresh);
+    wait_plans();
+    wait_core(24);
+    expect_outcome($sformatf("key sent only while lane %0d was disabled, on lane %0d", lane, other), other, fresh, OUTCOME_PUSH);
+    wait_drained($sformatf("lane %0d history", lane));
+    check_counters($sformatf("lane %0d history", lane));
+  endtask
+
+  // Write LANE_DISABLE with RUN at 0
+  task automatic lane_run_zero();
+    logic [39:0] cands [LANES];
+    note("LANE_DISABLE written with RUN at 0");
+    set_run(1'b0);
+    lane_write(4'h5);
+    reg_expect(REG_LANE_DISABLE, 32'h5, "LANE_DISABLE written with RUN at 0");
+    for (int lane = 0; lane < LANES; lane++) begin
+      cands[lane] = plain_cand(MAP_SINGLE + lane, 4'hF);
+      send_lane(lane, cands[lane]);
+    end
+    wait_plans();
+    wait_core(30);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_outcome($sformatf("lane %0d candidate with RUN at 0", lane), lane, cands[lane], OUTCOME_IGNORED);
+    set_run(1'b1);
+    send_lane_probes(4'h5, "RUN raised with lanes 0 and 2 disabled");
+    lane_write(4'h0);
+  endtask
+
+  // Disable and enable each lane at its exact edge in mid-traffic
+  task automatic run_lane_edge();
+    logic [2:0] kinds_at [2];
+    logic [2:0] covered [2][2];
+    int streams;
+    string where;
+    load_lane_map();
+    lane_registers();
+    set_run(1'b1);
+    watch_neighbor_entries(1'b1);
+
+    streams = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("lane %0d disabled and enabled again in mid-traffic", lane));
+      covered = '{default: '{default: 3'b000}};
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int dir = 0; dir < 2; dir++) begin
+          where = $sformatf("lane %0d %s, kind %0d at W", lane, either(dir == 0, "disabled", "enabled again"), kind);
+          lane_edge_stream(lane, dir == 0 ? 4'(1 << lane) : 4'h0, kind, where, kinds_at);
+          covered[dir][0] |= kinds_at[0];
+          covered[dir][1] |= kinds_at[1];
+          streams++;
+        end
+      end
+      if (covered[0][0] != 3'b111 || covered[0][1] != 3'b111 || covered[1][0] != 3'b111 || covered[1][1] != 3'b111)
+        fail($sformatf("model check: lane %0d edge coverage", lane), "every candidate kind at lane edges W and W+1 of both writes",
+             $sformatf("disable %b %b, enable %b %b", covered[0][0], covered[0][1], covered[1][0], covered[1][1]));
+    end
+    $display("FIGURE lane_edge_streams %0d", streams);
+
+    for (int lane = 0; lane < LANES; lane++) lane_backlog(lane);
+    lane_queued();
+    for (int lane = 0; lane < LANES; lane++) lane_history(lane);
+    lane_run_zero();
+    watch_neighbor_entries(1'b0);
+    reg_expect(REG_LANE_DISABLE, 32'h0, "LANE_DISABLE at the end");
+    check_counters("lane edges");
+  endtask
+
+  // Access LANE_DISABLE in the first cfg_clk cycle after a reset pin rose
+  // A register port that the reset held takes the access at the third cfg_clk edge after the
+  // rise, and any other port at the first edge that samples the request.
+  task automatic first_lane_access(string pin, longint rise, bit write, logic [3:0] value, logic [3:0] expected);
+    longint take_ps;
+    longint write_edge;
+    int edges;
+    string what;
+    what = $sformatf("LANE_DISABLE %s in the first cfg_clk cycle after %s rose", either(write, "write", "read"), pin);
+    @(negedge cfg_clk);
+    cfg_we = write;
+    cfg_addr = REG_LANE_DISABLE;
+    cfg_wdata = {28'h5A5_A5A5, value};
+    cfg_req = 1'b1;
+    take_ps = (pin == "core_rst_n" || pin == "cfg_rst_n") ? cfg_edge_after(rise, 3) : cfg_edge_after(now_ps(), 1);
+    ack_rise_ps = -1;
+    write_edge = core_edges_by(take_ps) + 4;
+    if (write) schedule_write(REG_LANE_DISABLE, {28'h0, value}, write_edge);
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 64);
+    if (cfg_ack !== 1'b1) fail($sformatf("cfg_ack (%s)", what), "1", "0");
+    else if (!write && cfg_rdata !== {28'h0, expected})
+      fail($sformatf("cfg_rdata (%s)", what), $sformatf("0x%08h", {28'h0, expected}), $sformatf("0x%08h", cfg_rdata));
+    else if (write && cfg_rdata !== 32'h0) fail($sformatf("cfg_rdata (%s)", what), "0 after a write", $sformatf("0x%08h", cfg_rdata));
+    if (ack_rise_ps >= 0 && ack_rise_ps <= take_ps)
+      fail($sformatf("cfg_ack (%s)", what), $sformatf("a rise after the access is taken at %0d ps", take_ps),
+           $sformatf("a rise at %0d ps", ack_rise_ps));
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (cfg_ack !== 1'b0 && edges < 64);
+    if (write) check_mask_ack(write_edge, what);
+    note($sformatf("%s: taken at %0d ps%s, cfg_ack at %0d ps", what, take_ps,
+                   write ? $sformatf(", write edge %0d", write_edge) : "", ack_rise_ps));
+  endtask
+
+  // Check that every candidate since an id was ignored
+  // A candidate still pending after the drain was lost in a reset.
+  function automatic void expect_all_ignored(int first_id, string where);
+    int taken [LANES];
+    int seen [LANES];
+    taken = '{default: 0};
+    seen = '{default: 0};
+    for (int id = first_id; id < next_id; id++) begin
+      if (!model.by_id.exists(id)) continue;
+      seen[model.by_id[id].lane]++;
+      if (!(model.by_id[id].outcome inside {OUTCOME_DISABLED, OUTCOME_IGNORED, OUTCOME_PENDING})) taken[model.by_id[id].lane]++;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (seen[lane] == 0) fail($sformatf("model check: %s", where), $sformatf("candidates on lane %0d", lane), "none");
+      if (taken[lane] != 0)
+        fail($sformatf("model check: %s", where), $sformatf("every lane %0d candidate ignored", lane), $sformatf("%0d taken", taken[lane]));
+    end
+  endfunction
+
+  // Reset one domain alone with every lane disabled and candidates at every pin
+  task automatic reset_all_disabled(string pin, int p);
+    longint fall;
+    longint rise;
+    int first_id;
+    bit core;
+    string where;
+    core = pin == "core_rst_n";
+    where = $sformatf("%s alone with every lane disabled", pin);
+    note(where);
+    if (!model.run) set_run(1'b1);
+    lane_write(4'hF);
+    first_id = next_id;
+    traffic(1'b1, 40, 40);
+    wait_core(100);
+    fall = clear_time(now_ps() + 1);
+    wait_until_ps(fall);
+    set_pin(pin, 1'b0);
+    rise = clear_time(fall + 250_000 + phase_step(p));
+    wait_until_ps(rise);
+    set_pin(pin, 1'b1);
+    first_lane_access(pin, rise, 1'b0, 4'h0, core ? 4'h0 : 4'hF);
+    wait_core(100);
+    traffic(1'b0);
+    wait_drained(where);
+    expect_all_ignored(first_id, where);
+    reg_expect(REG_ID, ID_VALUE, $sformatf("ID after %s", pin));
+    if (core) set_run(1'b1);
+    send_lane_probes(core ? 4'h0 : 4'hF, $sformatf("after %s with every lane disabled", pin));
+  endtask
+
+  // Reset one domain alone with some lanes disabled, and write LANE_DISABLE first after it
+  task automatic reset_first_write(string pin, int p);
+    logic [39:0] stream [$];
+    int kinds [$];
+    logic [2:0] kinds_at [2];
+    logic [3:0] old_value;
+    logic [3:0] new_value;
+    longint fall;
+    longint rise;
+    int w;
+    bit core;
+    string where;
+    core = pin == "core_rst_n";
+    old_value = p % 2 ? 4'h6 : 4'h9;
+    new_value = old_value ^ 4'h3;
+    where = $sformatf("LANE_DISABLE 0x%h to 0x%h, written first after %s", old_value, new_value, pin);
+    note(where);
+    if (!model.run) set_run(1'b1);
+    lane_write(old_value);
+    traffic(1'b1, 30, 30);
+    wait_core(100);
+    fall = clear_time(now_ps() + 1);
+    wait_until_ps(fall);
+    set_pin(pin, 1'b0);
+    traffic_on = 1'b0;
+    if (pin == "nbrw_rst_n" || pin == "nbre_rst_n") begin
+      w = pin == "nbrw_rst_n" ? 0 : 1;
+      model.relax_lane(2 + w, model.edge_now - 12);
+      nbr_plan[w].delete();
+    end
+    rise = clear_time(fall + 250_000 + phase_step(p + 5));
+    wait_until_ps(rise);
+    set_pin(pin, 1'b1);
+
+    // Stream lane 0 across the write, which is taken only once the port leaves reset
+    bc_seen.delete();
+    bc_log_on = 1'b1;
+    plan_stream(0, 48, p, stream, kinds);
+    first_lane_access(pin, rise, 1'b1, new_value, 4'h0);
+    wait_plans();
+    wait_drained(where);
+    bc_log_on = 1'b0;
+    if (core) note("lane 0 stream not judged: RUN is 0 after a core reset");
+    else judge_stream(0, stream, kinds, lane_write_edge, old_value[0], new_value[0], where, kinds_at);
+    reg_expect(REG_LANE_DISABLE, {28'h0, new_value}, $sformatf("LANE_DISABLE (%s)", where));
+    if (core) set_run(1'b1);
+    traffic(1'b1, 30, 30);
+    wait_core(100);
+    traffic(1'b0);
+    wait_drained(where);
+    send_lane_probes(new_value, where);
+  endtask
+
+  // Write LANE_DISABLE across resets of the core and of the register port
+  task automatic writes_across_resets();
+    string pins [2] = '{"core_rst_n", "cfg_rst_n"};
+    logic [3:0] old_value;
+    logic [3:0] value;
+    logic [3:0] expected;
+    logic [31:0] data;
+    string where;
+    foreach (pins[p]) begin
+      for (int mode = 0; mode < 5; mode++) begin
+        old_value = 4'(mode + 3 + 5 * p);
+        value = ~old_value;
+        where = $sformatf("LANE_DISABLE 0x%h written across %s, mode %0d", value, pins[p], mode);
+        note(where);
+        if (!model.run) set_run(1'b1);
+        lane_write(old_value);
+        write_across_reset(pins[p], REG_LANE_DISABLE, {28'hA5A_5A5A, value}, mode);
+        reg_read(REG_LANE_DISABLE, data);
+        if (pins[p] == "core_rst_n") expected = mode == 4 ? 4'h0 : value;
+        else expected = mode == 4 && data == {28'h0, old_value} ? old_value : value;
+        if (data !== {28'h0, expected})
+          fail($sformatf("cfg_rdata LANE_DISABLE (%s)", where),
+               pins[p] == "cfg_rst_n" && mode == 4 ? $sformatf("0x%08h or 0x%08h", {28'h0, old_value}, {28'h0, value}) :
+               $sformatf("0x%08h", {28'h0, expected}), $sformatf("0x%08h", data));
+        if (pins[p] == "cfg_rst_n" && mode == 4) begin
+          note($sformatf("%s: the cut write %s", where, either(data[3:0] == value, "took effect", "was lost")));
+          model.settle_lane_disable(data[3:0]);
+        end
+        if (!model.run) set_run(1'b1);
+        send_lane_probes(data[3:0], where);
+      end
+    end
+  endtask
+
+  // Reset each domain alone with lanes disabled
+  task automatic run_lane_reset();
+    string pins [5] = '{"core_rst_n", "rd_rst_n", "nbrw_rst_n", "nbre_rst_n", "cfg_rst_n"};
+    load_lane_map();
+    set_run(1'b1);
+    foreach (pins[p]) begin
+      reset_all_disabled(pins[p], p);
+      reset_first_write(pins[p], p);
+    end
+    writes_across_resets();
+    lane_write(4'h0);
+    reg_expect(REG_LANE_DISABLE, 32'h0, "LANE_DISABLE at the end");
+    check_counters("lane disable across resets");
+    $display("FIGURE lane_reset_cases %0d", 2 * 5 + 2 * 5);
+  endtask
+
+  // Disable every lane while candidates arrive at all four pins
+  // Nothing may pass a lane, so no request, no count and no gate behind a lane. The neighbor
+  // FIFOs are still written, so their storage gates and entry gates open for each candidate.
+  task automatic run_lane_idle();
+    logic [39:0] keys [LANES][$];
+    logic [39:0] cand;
+    longint counts [REGIONS];
+    longint written [2];
+    longint entries [2];
+    longint count_start [STATIONS];
+    longint last_push;
+    longint closed_pulses;
+    longint total;
+    int first_id;
+    int length;
+    logic [31:0] data;
+
+    note("map written with every lane disabled");
+    lane_write(4'hF);
+    load_lane_map();
+    map_check(MAP_ALL, 1, std_word(MAP_ALL));
+    lane_write(4'h0);
+    set_run(1'b1);
+    watch_neighbor_entries(1'b1);
+
+    note("one request per lane, then every lane disabled");
+    for (int lane = 0; lane < LANES; lane++) send_lane(lane, plain_cand(MAP_SINGLE + lane, 4'hF));
+    wait_drained("before the disable");
+    lane_write(4'hF);
+    reg_expect(REG_LANE_DISABLE, 32'hF, "LANE_DISABLE with every lane disabled");
+    check_counters("before the disable");
+
+    // Let the last key expire and the register gate close
+    last_push = -1;
+    foreach (model.history[i]) if (model.history[i].push_edge > last_push) last_push = model.history[i].push_edge;
+    while (model.edge_now < last_push + HISTORY_LIFETIME + 8) @(posedge core_clk);
+    wait_core(16);
+    counts = pulses;
+    written = nbr_written;
+    for (int w = 0; w < 2; w++) begin
+      entries[w] = 0;
+      for (int e = 0; e < NEIGHBOR_ENTRIES; e++) entries[w] += nbr_entry_pulses[w][e];
+    end
+    for (int s = 0; s < STATIONS; s++) count_start[s] = station_transfers(s);
+    first_id = next_id;
+
+    // Send what would push, count every cause and fill the lane FIFOs, then random traffic
+    note("candidates at all four pins with every lane disabled");
+    for (int lane = 0; lane < LANES; lane++) begin
+      length = lane < 2 ? 60 : 40;
+      for (int k = 0; k < length; k++) begin
+        case (k % 5)
+          0: begin
+            cand = plain_cand(MAP_ALL, 4'hF);
+            keys[lane].push_back(cand);
+          end
+          1: cand = plain_cand(MAP_OWNER_WEST + k % 3, 4'hF);
+          2: cand = plain_cand(MAP_NO_STATION, 4'hF);
+          3: cand = keys[lane][keys[lane].size() - 1];
+          default: cand = plain_cand(MAP_S0_C0, 4'h1);
+        endcase
+        send_lane(lane, cand);
+      end
+    end
+    wait_plans();
+    traffic(1'b1, 50, 50);
+    wait_core(300);
+    traffic(1'b0);
+    wait_core(40);
+    expect_all_ignored(first_id, "every lane disabled");
+    $display("FIGURE lane_idle_candidates %0d", next_id - first_id);
+
+    // Check the gates
+    if (gates_armed) begin
+      closed_pulses = 0;
+      for (int r = 0; r < REGION_NEIGHBOR; r++) begin
+        if (!watched[r]) continue;
+        closed_pulses += pulses[r] - counts[r];
+        if (pulses[r] != counts[r])
+          fail($sformatf("clock gate %s with every lane disabled", region_name(r)), "closed while disabled lanes' candidates arrive",
+               $sformatf("%0d pulses", pulses[r] - counts[r]));
+      end
+      for (int w = 0; w < 2; w++) begin
+        if (nbr_written[w] == written[w])
+          fail($sformatf("model check: %s candidates with every lane disabled", w == 0 ? "nbrw" : "nbre"), "some written", "none");
+        if (watched[REGION_NEIGHBOR + w] && pulses[REGION_NEIGHBOR + w] - counts[REGION_NEIGHBOR + w] < nbr_written[w] - written[w])
+          fail($sformatf("clock gate %s with every lane disabled", region_name(REGION_NEIGHBOR + w)),
+               $sformatf("open for each of the %0d candidates written", nbr_written[w] - written[w]),
+               $sformatf("%0d pulses", pulses[REGION_NEIGHBOR + w] - counts[REGION_NEIGHBOR + w]));
+        if (nbr_entries_watched) begin
+          total = -entries[w];
+          for (int e = 0; e < NEIGHBOR_ENTRIES; e++) total += nbr_entry_pulses[w][e];
+          if (total != nbr_written[w] - written[w])
+            fail($sformatf("%s FIFO entry gates with every lane disabled", w == 0 ? "nbrw" : "nbre"),
+                 $sformatf("%0d pulses, one per candidate written", nbr_written[w] - written[w]), $sformatf("%0d", total));
+        end
+      end
+      $display("FIGURE lane_idle_closed_gate_pulses %0d", closed_pulses);
+      note($sformatf("lane, filter, register, station and read gates %0d pulses; nbrw gate %0d and nbre %0d for %0d and %0d candidates written",
+                     closed_pulses, pulses[REGION_NEIGHBOR] - counts[REGION_NEIGHBOR], pulses[REGION_NEIGHBOR + 1] - counts[REGION_NEIGHBOR + 1],
+                     nbr_written[0] - written[0], nbr_written[1] - written[1]));
+    end else begin
+      note("gates with every lane disabled not checked: no gate probes");
+    end
+
+    // Check the ports, the counters and the history
+    for (int s = 0; s < STATIONS; s++)
+      if (station_transfers(s) != count_start[s] || st_valid[s] !== 1'b0)
+        fail($sformatf("st%0d_valid with every lane disabled", s), "no transfer", $sformatf("%0d transfers", station_transfers(s) - count_start[s]));
+    for (int cause = 0; cause < CAUSES; cause++)
+      for (int i = 0; i < 4; i++) begin
+        reg_read(8'(REG_DROP_LANE_FULL + 4 * cause + i), data);
+        if (data !== 32'h0)
+          fail($sformatf("cfg_rdata counter 0x%02h with every lane disabled", REG_DROP_LANE_FULL + 4 * cause + i), "0", $sformatf("%0d", data));
+      end
+    check_status(4'h0, 1'b1, "every lane disabled");
+    check_counters("every lane disabled");
+
+    // Send keys that only the disabled lanes saw
+    note("lane 0 enabled again");
+    lane_write(4'hE);
+    send_lane(0, keys[1][0]);
+    send_lane(1, keys[0][0]);
+    send_lane(3, keys[2][0]);
+    wait_plans();
+    wait_core(30);
+    expect_outcome("lane 1 key on lane 0 enabled again", 0, keys[1][0], OUTCOME_PUSH);
+    expect_outcome("lane 0 key on lane 1 still disabled", 1, keys[0][0], OUTCOME_DISABLED);
+    expect_outcome("lane 2 key on lane 3 still disabled", 3, keys[2][0], OUTCOME_DISABLED);
+    wait_drained("lane 0 enabled again");
+
+    note("every lane enabled again");
+    lane_write(4'h0);
+    traffic(1'b1, 30, 30);
+    wait_core(300);
+    traffic(1'b0);
+    wait_drained("every lane enabled again");
+    check_counters("every lane enabled again");
+    watch_neighbor_entries(1'b0);
+  endtask
+
   // Start the selected run
   // Each run has its own process, which keeps the generated C++ functions
   // small enough to compile in seconds.
@@ -3203,6 +4066,9 @@ module readout_router_tb;
   initial begin wait (run_started); if (test_name == "filter") begin run_filter(); run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "map") begin run_map(); run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "override") begin run_override(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "lane_edge") begin run_lane_edge(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "lane_reset") begin run_lane_reset(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "lane_idle") begin run_lane_idle(); run_done = 1'b1; end end
 
   initial begin : main
     run_started = 1'b0;
@@ -3223,7 +4089,12 @@ module readout_router_tb;
     order_on = 1'b0;
     bc_log_on = 1'b0;
     mask_write_edge = -1;
+    lane_write_edge = -1;
     ack_rise_ps = -1;
+    nbr_entries_watched = 1'b0;
+    nbr_entries_on = 1'b0;
+    nbr_entry_failures = '{0, 0};
+    nbr_written = '{0, 0};
     core_low_rd_edges = 0;
     core_low_cfg_edges = 0;
     rd_edges = 0;
@@ -3286,13 +4157,14 @@ module readout_router_tb;
 
     watchdog_ps = 64'd1_000_000_000;
     wait (clocks_set);
-    if (test_name != "filter") watchdog_ps = 64'd400_000_000;
+    if (!(test_name inside {"filter", "lane_edge"})) watchdog_ps = 64'd400_000_000;
     note($sformatf("core_clk %0d ps, rd_clk %0d ps, neighbor clocks %0d ps, cfg_clk %0d ps",
                    2 * core_half, 2 * rd_half, 2 * nbr_half[0], 2 * cfg_half));
     start_up();
 
     if (!(test_name inside {"workload", "latency", "idle", "reset_core", "reset_rd", "reset_neighbor",
-                            "reset_cfg", "full", "flow", "filter", "map", "override"})) begin
+                            "reset_cfg", "full", "flow", "filter", "map", "override", "lane_edge", "lane_reset",
+                            "lane_idle"})) begin
       fail("+test", "a known run", test_name);
       run_done = 1'b1;
     end

@@ -40,7 +40,8 @@ package router_model_pkg;
   localparam logic [7:0]  REG_MAP_RDATA_HI = 8'h09;
   localparam logic [7:0]  REG_DROP_LANE_FULL = 8'h10;
   localparam logic [7:0]  REG_CHAMBER_MASK = 8'h28;
-  localparam logic [31:0] ID_VALUE = 32'h5252_0002;
+  localparam logic [7:0]  REG_LANE_DISABLE = 8'h2C;
+  localparam logic [31:0] ID_VALUE = 32'h5252_0003;
 
   localparam int CAUSES = 6;
   localparam int COUNTER_MAX = 16'hFFFF;
@@ -53,7 +54,8 @@ package router_model_pkg;
     OUTCOME_NO_STATION,
     OUTCOME_DUPLICATE,
     OUTCOME_LANE_FULL,
-    OUTCOME_IGNORED
+    OUTCOME_IGNORED,
+    OUTCOME_DISABLED
   } outcome_e;
 
   // Name the station states at a grant
@@ -95,6 +97,11 @@ package router_model_pkg;
     int          station;
     logic [7:0]  value;
   } mask_write_t;
+
+  typedef struct {
+    longint      write_edge;
+    logic [3:0]  value;
+  } lane_write_t;
 
   // Saturate a bound
   function automatic logic [5:0] saturate(int value, int high);
@@ -175,12 +182,14 @@ package router_model_pkg;
 
   class router_model;
 
-    // Keep the map, RUN and the chamber masks
+    // Keep the map, RUN, the chamber masks and the lane disables
     logic [63:0] map_word [512];
     bit          map_written [512];
     bit          run;
     logic [7:0]  chamber_mask [STATIONS];
     mask_write_t mask_writes [$];
+    logic [3:0]  lane_disable;
+    lane_write_t lane_writes [$];
 
     // Keep each counter as a range
     longint      count_low [CAUSES][4];
@@ -228,6 +237,8 @@ package router_model_pkg;
       clear_counters();
       for (int s = 0; s < STATIONS; s++) chamber_mask[s] = 8'h00;
       mask_writes.delete();
+      lane_disable = 4'h0;
+      lane_writes.delete();
       history.delete();
       pipeline.delete();
       neighbor_wait.delete();
@@ -304,6 +315,39 @@ package router_model_pkg;
       end
     endfunction
 
+    // Write LANE_DISABLE at core edge write_edge
+    // A candidate whose lane's first edge is the write edge still sees the old value.
+    function void write_lane_disable(logic [3:0] value, longint write_edge);
+      lane_write_t item;
+      item.write_edge = write_edge;
+      item.value = value;
+      lane_writes.push_back(item);
+    endfunction
+
+    function void apply_lane_writes(longint n);
+      for (int i = 0; i < lane_writes.size(); i++) begin
+        if (lane_writes[i].write_edge < n) begin
+          lane_disable = lane_writes[i].value;
+          lane_writes.delete(i);
+          i--;
+        end
+      end
+    endfunction
+
+    // Take the value that a cut write left, read back with the lanes quiet
+    function void settle_lane_disable(logic [3:0] value);
+      lane_writes.delete();
+      lane_disable = value;
+    endfunction
+
+    // Judge a candidate at its lane's first edge
+    function outcome_e lane_verdict(int lane, longint n);
+      apply_lane_writes(n);
+      if (!run) return OUTCOME_IGNORED;
+      if (lane_disable[lane]) return OUTCOME_DISABLED;
+      return OUTCOME_PENDING;
+    endfunction
+
     // Flush one station
     function void flush_station(int s);
       for (int c = 0; c < CHAMBERS; c++) begin
@@ -361,11 +405,8 @@ package router_model_pkg;
     function void sample_track(int lane, logic [39:0] cand, int id, bit optional);
       candidate_c item = make_candidate(lane, cand, id, optional);
       item.sample_edge = edge_now + 1;
-      if (!run) begin
-        item.outcome = OUTCOME_IGNORED;
-        return;
-      end
-      pipeline.push_back(item);
+      item.outcome = lane_verdict(lane, item.sample_edge);
+      if (item.outcome == OUTCOME_PENDING) pipeline.push_back(item);
     endfunction
 
     // Take a neighbor candidate
@@ -400,6 +441,7 @@ package router_model_pkg;
 
       edge_now++;
       n = edge_now;
+      apply_lane_writes(n);
 
       for (int s = 0; s < STATIONS; s++)
         for (int c = 0; c < CHAMBERS; c++)
@@ -597,8 +639,8 @@ package router_model_pkg;
           neighbor_due.delete(i);
           i--;
           item.sample_edge = n;
-          if (run) pipeline.push_back(item);
-          else item.outcome = OUTCOME_IGNORED;
+          item.outcome = lane_verdict(item.lane, n);
+          if (item.outcome == OUTCOME_PENDING) pipeline.push_back(item);
         end
       end
     endfunction

@@ -9,7 +9,8 @@ sram=${PDK_ROOT:?PDK_ROOT must point at the PDKs}/ihp-sg13g2/libs.ref/sg13g2_sra
 period_ns=8.3167
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload latency idle reset_core reset_rd reset_neighbor reset_cfg full flow filter map override)
+  runs=(workload latency idle reset_core reset_rd reset_neighbor reset_cfg full flow filter map override
+        lane_edge lane_reset lane_idle)
 fi
 
 # Collect the sources, package first
@@ -58,7 +59,7 @@ if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
-# Run each from the project root, all twelve when none is named
+# Run each from the project root, all fifteen when none is named
 passed=0
 failed=0
 cd "$root"
