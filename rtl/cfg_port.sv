@@ -29,21 +29,14 @@ module cfg_port
   logic [REG_DATA_BITS-1:0] result;
 
   // Take a request on the register clock
-  // The access fields stay in these registers until the core side is done with them.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       request <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_write_data <= '0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       if (cfg_req && !request && !cfg_ack && !done_seen) begin
         request <= 1'b1;
-        access_write <= cfg_we;
-        access_address <= cfg_addr;
-        access_write_data <= cfg_wdata;
       end else if (request && done_seen) begin
         request <= 1'b0;
         cfg_ack <= 1'b1;
@@ -51,6 +44,17 @@ module cfg_port
       end else if (cfg_ack && !cfg_req) begin
         cfg_ack <= 1'b0;
       end
+    end
+  end
+
+  // Hold the access fields
+  // They have no reset. The core side keeps using them for two edges after cfg_rst_n falls, until
+  // its own synchronized reset arrives, so a reset here must not change them.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_req && !request && !cfg_ack && !done_seen) begin
+      access_write <= cfg_we;
+      access_address <= cfg_addr;
+      access_write_data <= cfg_wdata;
     end
   end
 
@@ -67,17 +71,24 @@ module cfg_port
     if (!core_rst_n) begin
       access_pending <= 1'b0;
       done <= 1'b0;
-      result <= '0;
     end else begin
       if (request_seen && !access_pending && !done) begin
         access_pending <= 1'b1;
       end else if (access_pending && access_done) begin
         access_pending <= 1'b0;
         done <= 1'b1;
-        result <= access_write ? '0 : read_data;
       end else if (done && !request_seen) begin
         done <= 1'b0;
       end
+    end
+  end
+
+  // Hold the read result
+  // It has no reset. The register clock side samples it for two edges after core_rst_n falls,
+  // until its own synchronized reset arrives, so a reset here must not change it.
+  always_ff @(posedge core_clk) begin
+    if (access_pending && access_done) begin
+      result <= access_write ? '0 : read_data;
     end
   end
 

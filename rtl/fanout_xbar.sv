@@ -10,6 +10,7 @@ module fanout_xbar
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         output_rst_n,
   input  logic                                         scan_en,
   input  logic [LANES-1:0]                             offer,
   input  logic [LANES-1:0]                             push,
@@ -164,18 +165,31 @@ module fanout_xbar
   end
 
   // Load the station output registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The partitions keep running for two edges after core_rst_n falls, so the registers that they
+  // sample take the reset that changes only at core_clk edges.
+  always_ff @(posedge clk or negedge output_rst_n) begin
+    if (!output_rst_n) begin
       out_valid <= '0;
       out_req <= '0;
+    end else begin
+      for (int s = 0; s < STATIONS; s++) begin
+        out_valid[s] <= grant[s] && !in_reset[s];
+        if (grant[s] && !in_reset[s]) begin
+          out_req[s] <= {head_masks[grant_lane[s]][s], head_payload[grant_lane[s]]};
+        end
+      end
+    end
+  end
+
+  // Advance the station arbiters and count drops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_lane <= {STATIONS{LANE_BITS'(LANES - 1)}};
       station_drops <= '0;
     end else begin
       for (int s = 0; s < STATIONS; s++) begin
-        out_valid[s] <= grant[s] && !in_reset[s];
         station_drops[s] <= in_reset[s] ? offered[s] : 3'd0;
         if (grant[s] && !in_reset[s]) begin
-          out_req[s] <= {head_masks[grant_lane[s]][s], head_payload[grant_lane[s]]};
           last_lane[s] <= grant_lane[s];
         end
       end

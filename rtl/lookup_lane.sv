@@ -6,6 +6,7 @@ module lookup_lane
   input  logic                         core_clk,
   input  logic                         lane_clk,
   input  logic                         rst_n,
+  input  logic                         input_rst_n,
   input  logic                         run,
   input  logic [CAND_BITS-1:0]         cand,
   input  logic                         cand_valid,
@@ -49,8 +50,10 @@ module lookup_lane
   logic [WIRE_BITS-1:0]     last_wire;
 
   // Sample the candidate
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These registers drive the map SRAM's read enable and address, so they take the reset that
+  // changes only at core_clk edges.
+  always_ff @(posedge core_clk or negedge input_rst_n) begin
+    if (!input_rst_n) begin
       input_valid <= 1'b0;
       input_cand <= '0;
     end else begin

@@ -8,6 +8,7 @@ module neighbor_link
   input  logic                 storage_clk,
   input  logic                 scan_en,
   input  logic                 write_rst_n,
+  input  logic                 pointer_rst_n,
   input  logic                 core_clk,
   input  logic                 core_rst_n,
   input  logic [CAND_BITS-1:0] nbr_cand,
@@ -52,7 +53,7 @@ module neighbor_link
     .STAGES(3)
   ) u_read_sync (
     .clk(write_clk),
-    .rst_n(write_rst_n),
+    .rst_n(pointer_rst_n),
     .d(read_gray),
     .q(read_gray_seen)
   );
@@ -82,8 +83,11 @@ module neighbor_link
     assign entries[i] = word;
   end
 
-  always_ff @(posedge storage_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  // Clear the pointer on clock edges alone
+  // The slot gates decode it, and an asynchronous clear could pulse the gate of a slot that the
+  // core side is about to read.
+  always_ff @(posedge storage_clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write) begin

@@ -57,10 +57,13 @@ module readout_router
   logic                                         nbrw_storage_clk;
   logic                                         nbre_storage_clk;
   logic                                         core_side_rst_n;
+  logic                                         core_aligned_rst_n;
   logic                                         west_core_rst_n;
   logic                                         east_core_rst_n;
   logic                                         west_write_rst_n;
   logic                                         east_write_rst_n;
+  logic                                         west_pointer_rst_n;
+  logic                                         east_pointer_rst_n;
   logic                                         cfg_core_rst_n;
   logic                                         cfg_side_rst_n;
   logic [STATIONS-1:0]                          station_core_rst_n;
@@ -164,10 +167,13 @@ module readout_router
     .nbrw_storage_clk(nbrw_storage_clk),
     .nbre_storage_clk(nbre_storage_clk),
     .core_side_rst_n(core_side_rst_n),
+    .core_aligned_rst_n(core_aligned_rst_n),
     .west_core_rst_n(west_core_rst_n),
     .east_core_rst_n(east_core_rst_n),
     .west_write_rst_n(west_write_rst_n),
     .east_write_rst_n(east_write_rst_n),
+    .west_pointer_rst_n(west_pointer_rst_n),
+    .east_pointer_rst_n(east_pointer_rst_n),
     .cfg_core_rst_n(cfg_core_rst_n),
     .cfg_side_rst_n(cfg_side_rst_n),
     .station_core_rst_n(station_core_rst_n),
@@ -180,6 +186,7 @@ module readout_router
     .storage_clk(nbrw_storage_clk),
     .scan_en(scan_en),
     .write_rst_n(west_write_rst_n),
+    .pointer_rst_n(west_pointer_rst_n),
     .core_clk(core_clk),
     .core_rst_n(west_core_rst_n),
     .nbr_cand(nbrw_cand),
@@ -194,6 +201,7 @@ module readout_router
     .storage_clk(nbre_storage_clk),
     .scan_en(scan_en),
     .write_rst_n(east_write_rst_n),
+    .pointer_rst_n(east_pointer_rst_n),
     .core_clk(core_clk),
     .core_rst_n(east_core_rst_n),
     .nbr_cand(nbre_cand),
@@ -211,6 +219,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[0]),
     .rst_n(core_side_rst_n),
+    .input_rst_n(core_aligned_rst_n),
     .run(run && !lane_disable[0]),
     .cand(lane_cand[0]),
     .cand_valid(lane_cand_valid[0]),
@@ -234,6 +243,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[1]),
     .rst_n(core_side_rst_n),
+    .input_rst_n(core_aligned_rst_n),
     .run(run && !lane_disable[1]),
     .cand(lane_cand[1]),
     .cand_valid(lane_cand_valid[1]),
@@ -257,6 +267,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[2]),
     .rst_n(core_side_rst_n),
+    .input_rst_n(core_aligned_rst_n),
     .run(run && !lane_disable[2]),
     .cand(lane_cand[2]),
     .cand_valid(lane_cand_valid[2]),
@@ -280,6 +291,7 @@ module readout_router
     .core_clk(core_clk),
     .lane_clk(lane_clk[3]),
     .rst_n(core_side_rst_n),
+    .input_rst_n(core_aligned_rst_n),
     .run(run && !lane_disable[3]),
     .cand(lane_cand[3]),
     .cand_valid(lane_cand_valid[3]),
@@ -330,6 +342,7 @@ module readout_router
   fanout_xbar u_xbar (
     .clk(filter_clk),
     .rst_n(core_side_rst_n),
+    .output_rst_n(core_aligned_rst_n),
     .scan_en(scan_en),
     .offer(lane_word_valid),
     .push(push),
@@ -368,6 +381,7 @@ module readout_router
     .filter_clk(filter_clk),
     .station_clk(station_core_clk),
     .rst_n(core_side_rst_n),
+    .map_rst_n(core_aligned_rst_n),
     .access_pending(access_pending),
     .access_write(access_write),
     .access_address(access_address),

@@ -7,6 +7,7 @@ module reg_file
   input  logic                              filter_clk,
   input  logic [STATIONS-1:0]               station_clk,
   input  logic                              rst_n,
+  input  logic                              map_rst_n,
   input  logic                              access_pending,
   input  logic                              access_write,
   input  logic [REG_ADDR_BITS-1:0]          access_address,
@@ -83,9 +84,6 @@ module reg_file
       run <= 1'b0;
       history_clear <= 1'b0;
       gate_override <= '0;
-      map_address <= '0;
-      map_copy <= '0;
-      map_write_data <= '0;
     end else begin
       history_clear <= write_fire && (access_address == REG_CTRL) && access_write_data[0] && !run;
       if (write_fire) begin
@@ -96,20 +94,36 @@ module reg_file
           REG_GATE_OVERRIDE: begin
             gate_override <= access_write_data[OVR_BITS-1:0];
           end
-          REG_MAP_INDEX: begin
-            map_address <= access_write_data[MAP_ADDR_BITS-1:0];
-            map_copy <= access_write_data[13:12];
-          end
-          REG_MAP_WDATA_LO: begin
-            map_write_data[31:0] <= access_write_data;
-          end
-          REG_MAP_WDATA_HI: begin
-            map_write_data[63:32] <= access_write_data;
-          end
           default: begin
           end
         endcase
       end
+    end
+  end
+
+  // Write the map index and data
+  // These registers drive the map SRAMs' address and data, so they take the reset that changes
+  // only at core_clk edges, as does the map command below.
+  always_ff @(posedge clk or negedge map_rst_n) begin
+    if (!map_rst_n) begin
+      map_address <= '0;
+      map_copy <= '0;
+      map_write_data <= '0;
+    end else if (write_fire) begin
+      case (access_address)
+        REG_MAP_INDEX: begin
+          map_address <= access_write_data[MAP_ADDR_BITS-1:0];
+          map_copy <= access_write_data[13:12];
+        end
+        REG_MAP_WDATA_LO: begin
+          map_write_data[31:0] <= access_write_data;
+        end
+        REG_MAP_WDATA_HI: begin
+          map_write_data[63:32] <= access_write_data;
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -140,8 +154,8 @@ module reg_file
   assign lanes_idle = !(|lane_input_valid);
   assign map_strobe_next = map_wait && lanes_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge map_rst_n) begin
+    if (!map_rst_n) begin
       map_wait <= 1'b0;
       map_strobe <= 1'b0;
       map_capture <= 1'b0;
