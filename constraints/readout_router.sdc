@@ -133,8 +133,6 @@ set_output_delay {*}$rd_outside -min [lindex $station_out 0] $ports
 set_output_delay {*}$rd_outside -max [lindex $station_out 1] $ports
 
 # Scan ports, a fifth of the period of each chain's clock
-#
-# Scan enable and test mode are timed against core_clk, the clock of most flops.
 set chain_clocks {
     core_clk {0 1 2 3}
     rd_clk {4 5 6 7}
@@ -154,9 +152,25 @@ foreach {clock chains} $chain_clocks {
         set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
     }
 }
+
+# Scan enable and test mode, a fifth of the period of each chain's clock
+#
+# Both reach flops and gates on every chain clock, so each clock gets a delay of its own. Each
+# reference times only the flops of its own clock, and its paths into the other clocks are cut.
 set ports [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 $ports
-set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] $ports
+foreach {clock chains} $chain_clocks {
+    set outside [dict get $outside_of $clock]
+    set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
+    set_input_delay {*}$outside -min 0.0 -add_delay $ports
+    set_input_delay {*}$outside -max $budget -add_delay $ports
+}
+foreach reference [dict keys $outside_of] {
+    foreach clock [dict keys $outside_of] {
+        if {$clock ne $reference} {
+            set_false_path -from [get_clocks $reference] -through $ports -to [get_clocks $clock]
+        }
+    }
+}
 
 # Resets, asynchronous on every edge
 set resets [get_ports {core_rst_n rd_rst_n nbrw_rst_n nbre_rst_n cfg_rst_n}]
