@@ -110,7 +110,7 @@ Before design work the specification was checked against the requirements by wor
    * - R5
      - Coverage missed the spare refill of the queue reader's output buffer and the test-mode branch of the reset synchronizer.
      - minor
-     - The ``reset_cfg`` run holds a register read through a register-port reset with ``test_mode`` at 0 and then at 1, and the acknowledge must come two ``cfg_clk`` edges earlier in test mode. No input can reach the spare refill, because a read is issued only when its word has room, so the spare and a read in flight are never both present. It is excluded in the sign-off configuration of both levels with that reason.
+     - The ``reset_cfg`` run holds a register read through a register-port reset with ``test_mode`` at 0 and then at 1, and the acknowledge must come two ``cfg_clk`` edges earlier in test mode. No input can reach the spare refill, because a read is issued only when its word has room, so the spare and a read in flight are never both present. Coverage has no exclusion for it, so its two branch points count as uncovered at both levels.
      - ``reset_cfg``, and the coverage check of the release run at both levels.
    * - R6
      - The hand-off gave the insertion delay and skew inside a partition only for ``core_clk`` and gave no SRAM clock-pin latency, although the trunk must match the twelve SRAMs with the registers around them.

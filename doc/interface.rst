@@ -232,7 +232,7 @@ Candidate ports
 
 There is no backpressure on any candidate port. A candidate can be sent in every cycle of its clock. While ``RUN`` is 0, candidates are ignored and not counted, and neighbor FIFO entries are read out and discarded. In revision 2.1 the same holds for the candidates of one lane while its ``LANE_DISABLE`` bit is 1 (see Lane disable below).
 
-A neighbor candidate is written into an 8-entry FIFO on its own clock and read into its lane on ``core_clk``. The core side reads one entry in every core cycle, faster than the neighbor can write. The write side sees a read only after the pointer has crossed both ways through three-flop synchronizers, about six ``nbrw_clk`` cycles, so it sees at most 7 entries, and the FIFO cannot fill. If it ever did, the new candidate would be dropped without a count, and the testbench asserts that this never happens.
+A neighbor candidate is written into an 8-entry FIFO on its own clock and read into its lane on ``core_clk``. The core side reads one entry in every core cycle, faster than the neighbor can write. The write side sees a read only after the pointer has crossed both ways through three-flop synchronizers, about six ``nbrw_clk`` cycles, so it sees at most 7 entries, and the FIFO cannot fill. A neighbor candidate is written into the FIFO at the neighbor clock edge after the one that samples it, and its lane's edge 1 is the fourth ``core_clk`` edge after that write, unless older entries are still waiting. If it ever did, the new candidate would be dropped without a count, and the testbench asserts that this never happens.
 
 Lookup and filter
 -----------------
@@ -279,7 +279,7 @@ Lane disable (revision 2.1). Bit L of ``LANE_DISABLE`` takes lane L out of servi
 
 The register can be written at any time, with ``RUN`` at 1 or 0. The write takes effect at core edge W, the same edge as for a ``CHAMBER_MASK`` write (see Chamber masks above). A candidate is judged at its lane's edge 1: for a track-finder lane the core edge that samples it at the pin, for a neighbor lane the core edge that reads its entry out of the FIFO. A candidate whose edge 1 is W or earlier is judged with the old value, and one whose edge 1 is W + 1 or later with the new value. For a neighbor candidate the edge at which it is read out follows its sampling at the ``nbrw`` or ``nbre`` pin by the FIFO's crossing, so the rule for it counts from the read-out edge, not from the pin. Every candidate sampled at the pin after ``cfg_ack`` rises for the write is judged with the new value.
 
-Disabling a lane stops only the candidates that it has not yet taken. Candidates that the lane took at edge W or earlier finish the lookup and the filter decision, and their requests are pushed, sent and queued as before. Requests already in the lane FIFO, the staging FIFOs or the queues are sent as before. Entries in a neighbor FIFO that are read out at edge W + 1 or later are discarded, and so are entries written while the lane is disabled. Enabling a lane again takes candidates from edge W + 1 of that write, and nothing discarded before is replayed. The history keeps the keys pushed before the disable, so a copy of such a key taken after the lane is enabled again is a duplicate within the usual 255 edges.
+Disabling a lane stops only the candidates that it has not yet taken. Candidates that the lane took at edge W or earlier finish the lookup and the filter decision, and their requests are pushed, sent and queued as before. Requests already in the lane FIFO, the staging FIFOs or the queues are sent as before. Entries in a neighbor FIFO that are read out at edge W + 1 or later are discarded. Enabling a lane again takes candidates from edge W + 1 of that write, and nothing discarded before is replayed. The history keeps the keys pushed before the disable, so a copy of such a key taken after the lane is enabled again is a duplicate within the usual 255 edges.
 
 A disabled lane's candidates still open these gates: on a neighbor lane, the write side's storage gate (``nbrw`` or ``nbre``) and the clock gate of the FIFO entry that each candidate is written to, because the FIFO is still written. A track-finder lane opens no gate. In both cases the lane's own gate, the filter, crossbar and station gates stay closed for its candidates.
 
@@ -292,20 +292,20 @@ Crossbar
 
 Each lane FIFO holds up to four requests. The crossbar sends the head request of a lane to every station whose chamber mask in it is not zero, and pops it at the edge at which the last of those stations takes it. Each station takes one request per core cycle, chosen round-robin among the lanes whose head request still needs that station: after a grant to lane L, lanes L+1, L+2, L+3 and L have priority in that order. A station whose core side is in reset takes every copy offered to it at once, drops it and counts it in its ``DROP_STATION_RESET``. There is no backpressure from a station.
 
-After reset every round-robin choice, of the station arbiters, the queue writers and the readers, starts with the lowest-numbered lane or chamber. The order of requests from different lanes at one station is free. Requests from one lane reach each station in the order in which they were pushed.
+After reset every round-robin choice, of the station arbiters, the queue writers and the readers, starts with the lowest-numbered lane or chamber. Only ``core_rst_n`` resets the station arbiters. Requests from one lane reach each station in the order in which they were pushed.
 
 Station queues
 --------------
 
 A station writes each copy of a request into the staging FIFO of its chamber, ``STAGE_DEPTH`` entries deep, at the edge after the grant. A copy that finds the staging FIFO full (``STAGE_DEPTH`` entries before the edge, a same-edge pop making no room) is dropped and counted in the station's ``DROP_STAGE_FULL``.
 
-Even chambers are queued in SRAM 0 and odd chambers in SRAM 1, 128 entries per chamber. Each SRAM's writer takes one staged copy per core cycle, round-robin over its four chambers among those with a staged copy and a queue that is not full. The first copies are written at the edge after the staging write. A request to one chamber or to two neighboring chambers (an even and an odd one) is queued 6 core edges after edge 1; a request to all eight chambers is queued 9 edges after edge 1, without contention.
+Even chambers are queued in SRAM 0 and odd chambers in SRAM 1, 128 entries per chamber. Each SRAM's writer takes one staged copy per core cycle, round-robin over its four chambers among those with a staged copy and a queue that is not full: after a write from chamber c, the next chambers of that SRAM in rising order have priority, wrapping round, and c last. The first copies are written at the edge after the staging write. A request to one chamber or to two neighboring chambers (an even and an odd one) is queued 6 core edges after edge 1; a request to all eight chambers is queued 9 edges after edge 1, without contention.
 
 A chamber therefore holds 128 queued plus ``STAGE_DEPTH`` staged copies before it drops. The queue counts as full while the core side has not yet seen a read, which only delays the writes.
 
 Each station reads one request per ``rd_clk`` cycle, round-robin over the chambers that have queued data and ``xoff`` low: after a read from chamber c, chambers c+1 to c+7 and c have priority in that order.
 
-Read-side latency. A copy queued at core edge E is published to the read side at core edge E+1. Counting the first ``rd_clk`` edge after that publication as read edge 1, the request can be read at read edge 4 and is offered at the station port (``stN_valid`` 1) after read edge 6. This holds when the station's read clock gate is already open, its queues are otherwise empty, its port is idle and ``xoff`` is low. The read gate opens within four ``rd_clk`` edges after the staging write. The testbench uses this latency, with a fast ``rd_clk``, to find the queue write edge from the port.
+Read-side latency. A copy queued at core edge E is published to the read side at core edge E+1. Counting the first ``rd_clk`` edge after that publication as read edge 1, the request can be read at read edge 4 and is offered at the station port (``stN_valid`` 1) after read edge 6. This holds when the station's read clock gate is already open, its queues are otherwise empty, its port is idle and ``xoff`` is low. With the read gate closed, the request can be offered one ``rd_clk`` edge later. The read gate opens within four ``rd_clk`` edges after the staging write. The testbench uses this latency, with a fast ``rd_clk``, to find the queue write edge from the port.
 
 First read after a read-side reset. Counting the rising edges of ``rd_clk`` after ``rd_rst_n`` rises, a request written after the reset is offered at the station port (``stN_valid`` 1) after edge 9 at the earliest. The nine edges are those of the reset synchronizer (2), the one edge that the read gate skips after its release while the synchronized ``busy`` catches up (1), the write-pointer synchronizer (3), and the read, the output buffer and the port slice (1 each). A request queued before edge 3 is offered exactly after edge 9, and one queued later follows the read-side latency above. The testbench checks the bound with ``rd_clk`` slowed to 200 ns, so that the core side queues its copies before the read side leaves reset.
 
@@ -345,7 +345,7 @@ A request is transferred at each rising edge of ``rd_clk`` at which ``stN_valid`
 
 ``xoff`` acts per chamber. After the edge at which the pin ``stN_xoff[c]`` is sampled 1, at most 4 more requests of chamber c are transferred, those already read from its queue. The port slice and the partition hold two requests each, and the partition's ``st_ready`` is the slice's registered not-full flag, so no more than four can be in flight. Reads from chamber c may resume at the second edge after the pin ``stN_xoff[c]`` is sampled 0. Requests of one chamber leave in queue order. Between chambers the order is round-robin as above.
 
-With every chamber queue loaded, ``stN_ready`` 1 and ``xoff`` 0, a station port transfers a request in at least 99% of ``rd_clk`` cycles.
+With at least one chamber queue loaded whose ``xoff`` bit is 0, and ``stN_ready`` 1, a station port transfers a request in at least 99% of ``rd_clk`` cycles.
 
 Register port
 -------------
@@ -382,7 +382,7 @@ Register port
      - 32
      - read data, valid while ``cfg_ack`` is 1 after a read
 
-All are on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` is 1. The block performs the access on ``core_clk``, then raises ``cfg_ack``. The master lowers ``cfg_req``, and the block lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is 0. An access is acknowledged within 8 ``cfg_clk`` cycles after ``cfg_req`` is sampled 1, and ``cfg_ack`` falls within 8 cycles after ``cfg_req`` is sampled 0. After a write ``cfg_rdata`` is 0. A request that is high when the port leaves reset is taken as a new access.
+All are on ``cfg_clk``. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` is 1. The block performs the access on ``core_clk``, then raises ``cfg_ack``. The master lowers ``cfg_req``, and the block lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is 0. An access is acknowledged within 8 ``cfg_clk`` cycles after ``cfg_req`` is sampled 1, and ``cfg_ack`` falls within 8 cycles after ``cfg_req`` is sampled 0. After a write ``cfg_rdata`` is 0. A request that is high when the port leaves reset is taken as a new access. Every access, a read as well as a write, is performed at core edge W (see Chamber masks under Lookup and filter), and a read returns the values from just before W.
 
 Registers
 ---------
@@ -416,7 +416,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
      - ``STATUS``
      - R
      - 
-     - 3:0 station core side in reset, 4 history holds a live key, 5 ``RUN``
+     - 3:0 station core side in reset, as the crossbar sees it at edge W; 4 the history holds a key that a request decided at edge W would match; 5 ``RUN``
    * - 0x04
      - ``MAP_INDEX``
      - RW
@@ -488,7 +488,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes. Field
      - 0
      - 3:0 lane L ignores its candidates where bit L is 1 (revision 2.1)
 
-Counters saturate at 0xFFFF. A counter counts every drop of its cause, and several copies dropped in one cycle add up. A write to a counter sets it to the drops counted in that same cycle, so that no drop is lost.
+Counters saturate at 0xFFFF. A counter counts every drop of its cause, and several copies dropped in one cycle add up. A drop is counted at the core edge after the one that decides it (the filter decision, the crossbar's take of a copy for a station in reset, or the staging write). A write to a counter takes effect at edge W + 1 and sets it to the drops counted at that edge.
 
 Map access. A write of bit 0 of ``MAP_CMD`` writes ``{MAP_WDATA_HI, MAP_WDATA_LO}`` at ``MAP_INDEX`` into all four map copies. A write of bit 1 reads the copy that ``MAP_INDEX[13:12]`` selects into ``MAP_RDATA_LO`` and ``MAP_RDATA_HI``. If both bits are 1 the write is done and the read is not. A map command is done only while ``RUN`` is 0. While ``RUN`` is 1 it is ignored, and its write is still acknowledged. The access to ``MAP_CMD`` is acknowledged once the map access is complete, so a following read of ``MAP_RDATA_LO`` returns the new word. Lookups that were in flight when ``RUN`` fell complete before the map access.
 
