@@ -2,7 +2,8 @@
 
 .PHONY: flat-readout_router flat-timing-readout_router clock-insertion-readout_router \
 	trunk-latency-readout_router flat-timing-signoff-parasitics flat-cases flat-timing-cases clock-insertion-cases \
-	clock-insertion-sram-cases trunk-latency-cases trunk-latency-count-cases trunk-latency-name-cases
+	clock-insertion-sram-cases trunk-latency-cases trunk-latency-count-cases trunk-latency-name-cases \
+	scan-hold-readout_router scan-hold-cases
 
 FLAT_REPORTS := $(TOP)/reports
 FLAT_CASES := $(TOP)/cases
@@ -92,6 +93,38 @@ trunk-latency-readout_router: $(FLAT_INPUTS)
 	done; \
 	if [ $$failed = 1 ]; then echo "trunk-latency-readout_router: FAIL"; exit 1; fi; \
 	echo "trunk-latency-readout_router: PASS, table in $(FLAT_REPORTS)/trunk.txt"
+
+# Time the hold of scan enable and test mode into every chain clock, in both modes
+#
+# Sign-off holds both controls by mode, so only this run, with the controls free, times their
+# hold and removal into the flops and clock gates of each clock. The fast corner is the one that
+# hold fails at. Each session shows its table as it runs, and passes only on its own final PASS.
+SCAN_HOLD_CORNER := fast
+
+scan-hold-readout_router: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_REPORTS)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+		log=$(FLAT_REPORTS)/scan_hold_$${mode}_$(SCAN_HOLD_CORNER).log; \
+		$(call flat_command,scan_hold,$$mode,$(SCAN_HOLD_CORNER),$(FLAT_REPORTS)/scan_hold_$${mode}_$(SCAN_HOLD_CORNER).txt) \
+			2>&1 | tee $$log | grep --line-buffered "^scan hold:" || failed=1; \
+		grep -qx "scan hold: PASS" $$log || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "scan-hold-readout_router: FAIL"; exit 1; fi; \
+	echo "scan-hold-readout_router: PASS, tables in $(FLAT_REPORTS)/scan_hold_*_$(SCAN_HOLD_CORNER).txt"
+
+# Show that the scan hold fails on the controls timed against core_clk alone
+#
+# The case's constraints are read after the block's and give scan enable and test mode a delay on
+# core_clk only, as before every chain clock had one, so no path from them into rd_clk is timed.
+scan-hold-cases: FLAT_EXTRA_SDC = constraints/readout_router_flat.sdc tests/cases/scan_hold_core_only.sdc
+scan-hold-cases: CASE_COMMAND = $(call flat_command,scan_hold,func,$(SCAN_HOLD_CORNER),$(FLAT_CASES)/scan_hold_core_only.txt)
+scan-hold-cases: CASE_REPORT = $(FLAT_CASES)/scan_hold_core_only.log
+scan-hold-cases: CASE_EXPECTED = scan hold: FAIL  func [a-z_]* rd_clk: [0-9]* endpoints reachable, none timed
+scan-hold-cases: CASE_INPUT = scan controls timed against core_clk alone
+scan-hold-cases: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_CASES)
+	$(expect_failure)
 
 # Show that each measurement fails on a block clocked 2 ns after the top
 #

@@ -121,10 +121,13 @@ if {$block_spef ne ""} {
 }
 puts "$flat_name: [llength $netlists] netlists, [llength $block_instances] instances of '$block'"
 
-# Time behind the built trees, with the scan controls held by the mode
+# Time behind the built trees, with the scan controls held by the mode unless the script frees them
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-set ::scan_controls_free 0
+if {![info exists flat_scan_controls_free]} {
+    set flat_scan_controls_free 0
+}
+set ::scan_controls_free $flat_scan_controls_free
 foreach file $sdc_files {
     read_sdc $file
 }
