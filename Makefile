@@ -205,41 +205,68 @@ include tb/unit/unit.mk
 # Earlier releases, rebuilt from their commits
 include releases/releases.mk
 
-# Revision 2.1, the metal-only ECO on the routed 2.0 top
-include eco/eco.mk
+# Release 2.0's partition, which this release keeps
+#
+# releases/2.0.sha256 holds the checksums of both levels' final DEFs and of the partition's
+# abstract, timing views, netlist and parasitics, and releases/2.0.gds the digests of both GDS
+# files without their dates of writing, all of run r27. The partition's lines must still match.
+.PHONY: partition-layouts-2.0 gds-digest-cases
+partition-layouts-2.0: $(STATION)/final.gds $(STATION)/station_queue.lef \
+		$(foreach corner,$(STATION_CORNERS),$(STATION)/station_queue_$(corner).lib)
+	@grep ' $(STATION)/' releases/2.0.sha256 | sha256sum --check \
+		|| { echo "partition-layouts-2.0: FAIL, the partition's layout or a view differs from release 2.0"; exit 1; }
+	@grep ' $(STATION)/' releases/2.0.gds > $(STATION)/gds_2.0.digest
+	@python3 -B scripts/gds_digest.py --check $(STATION)/gds_2.0.digest \
+		|| { echo "partition-layouts-2.0: FAIL, the partition's GDS differs from release 2.0"; exit 1; }
+	@echo "partition-layouts-2.0: PASS, the partition's final DEF, GDS and views equal those of release 2.0"
+
+# Show that the GDS digest fails on a copy with one byte of a shape changed
+gds-digest-cases: $(STATION)/final.gds
+	@mkdir -p $(STATION)/cases
+	@python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; \
+		open(sys.argv[2], 'wb').write(data)" $(STATION)/final.gds $(STATION)/cases/changed.gds
+	@echo "$$(cut -d' ' -f1 releases/2.0.gds | head -1)  $(STATION)/cases/changed.gds" > $(STATION)/cases/changed.digest
+	@if python3 -B scripts/gds_digest.py --check $(STATION)/cases/changed.digest > $(STATION)/cases/gds_digest.txt 2>&1; then \
+		echo "gds-digest-cases: the digest passed a changed GDS"; exit 1; \
+	elif grep -q "FAIL  $(STATION)/cases/changed.gds" $(STATION)/cases/gds_digest.txt; then \
+		echo "gds-digest-cases: the digest failed on the changed GDS, as it must"; \
+	else \
+		echo "gds-digest-cases: the digest failed for another reason"; cat $(STATION)/cases/gds_digest.txt; exit 1; \
+	fi
+
+# The lane disable runs on the synthesized and the final netlist
+#
+# The sign-off bench holds twelve runs, so the gate-level runs of the three lane disable runs come
+# from the same configuration with the bench that design_lanes.json names.
+.PHONY: lane-gatesim
+lane-gatesim:
+	$(SIGNOFF) run signoff/readout_router.toml -D bench=_lanes --only bench,gatesim -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/readout_router_lanes
 
 # Continuous integration
 include ci.mk
 
 # Hand-off views of both levels
 .PHONY: handoff signoff release
-handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc handoff-eco2
-	@echo "handoff: views and plain constraints of both levels of 2.0 are in $(STATION) and $(TOP), of the 2.1 top in $(ECO)"
+handoff: final-station_queue final-readout_router $(TOP_VIEWS) plain-sdc
+	@echo "handoff: views and plain constraints of both levels are in $(STATION) and $(TOP)"
 
 # Rebuild every level and run the sign-off command and the project's own checks
 #
-# The sign-off command runs on the partition, the 2.0 top and the ECO'd 2.1 top, then every own
-# check on the built layouts of 2.0 and again on the ECO'd top. Pass SIGNOFF_FLAGS=--record to
-# write the figures to runs/signoff.csv.
+# The sign-off command runs on the partition and then on the top, and every own check follows on
+# the built layouts. Pass SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
 SIGNOFF_JOBS := 12
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	$(SIGNOFF) run signoff/station_queue.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/station_queue
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-readout_router signoff-readout_router_eco2
-	$(MAKE) main-layouts-2.0 flat-readout_router flat-timing-signoff-parasitics utilization-station_queue utilization-readout_router \
-		scan-shift-station_queue scan-shift-readout_router gated-share x-check x-check-netlist \
-		unit-clock-control unit-entry-gates gate-activity idle-power cell-count compare-views plain-sdc-check \
-		power-breakdown pin-order-station_queue pin-order-readout_router
-	$(MAKE) eco2-checks eco2-layers-cases gds-digest-cases plain-sdc-check-readout_router_eco2
+	$(SIGNOFF) run signoff/readout_router.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/readout_router
+	$(MAKE) partition-layouts-2.0 gds-digest-cases flat-readout_router flat-timing-signoff-parasitics scan-hold-readout_router \
+		scan-hold-cases utilization-station_queue utilization-readout_router scan-shift-station_queue scan-shift-readout_router \
+		gated-share x-check x-check-netlist unit-clock-control unit-entry-gates gate-activity idle-power cell-count \
+		compare-views plain-sdc-check power-breakdown pin-order-station_queue pin-order-readout_router lane-gatesim
 
-# Both tops read the partition's sign-off report, so they run side by side once it is written
-.PHONY: signoff-readout_router signoff-readout_router_eco2
-signoff-readout_router signoff-readout_router_eco2: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
-
-# Apply the release bars to both levels of 2.0 and to the ECO'd top, on the build that make signoff left
+# Apply the release bars to both levels on the build that make signoff left
 release:
 	$(SIGNOFF) run signoff/station_queue.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/station_queue
 	$(SIGNOFF) run signoff/readout_router.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/readout_router
-	$(SIGNOFF) run signoff/readout_router_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/readout_router_eco2

@@ -2,7 +2,7 @@
 #
 # The checks that every landing must pass, in about 20 minutes: the function checks of the
 # sign-off command at both levels (their lock check holds the limits and the testbench to their
-# locked copies) and the bench of revision 2.1, the partition's flow through scan stitching after global
+# locked copies) and the lane disable bench, the partition's flow through scan stitching after global
 # placement with its placed-design rules, equivalence of that netlist with the RTL, the early
 # sign-off run of every level, the floorplan and scan targets, the routed partition's plain
 # constraints against their source.
@@ -14,7 +14,7 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-function-top ci-function-rest ci-layout ci-benches ci-early check-placed-station_queue check-placed-cases
 
 # Run five lanes side by side, each in order: the function checks of the top, those of the
-# partition with the bench of revision 2.1, the layout and its checks, the benches of the
+# partition with the lane disable bench, the layout and its checks, the benches of the
 # project's own, and the gate activity bench's failing cases. The lanes write no file in common.
 # Lines are written whole, so the log interleaves the lanes line by line.
 CI_LAYOUT := place-station_queue check-placed-station_queue check-placed-cases \
@@ -44,16 +44,16 @@ ci-gate-cases:
 	@$(MAKE) --no-print-directory -j3 --output-sync=target gate-activity-busy-case gate-activity-entry-case \
 		gate-activity-slot-case
 
-# Run the function checks of both levels, and the sign-off bench of revision 2.1 on its patched
-# sources (its coverage and mutants run in make signoff)
+# Run the function checks of both levels, and the lane disable bench on its own (its coverage and
+# mutants count in the top's run)
 ci-function: ci-function-top ci-function-rest
 
 ci-function-top:
 	$(SIGNOFF) run signoff/readout_router.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_readout_router
 
-ci-function-rest: eco-src
+ci-function-rest:
 	$(SIGNOFF) run signoff/station_queue.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_station_queue
-	$(SIGNOFF) run signoff/readout_router_eco2.toml --only lock,design,bench --out $(CI)/function_readout_router_eco2
+	$(SIGNOFF) run signoff/readout_router.toml -D bench=_lanes --only lock,design,bench --out $(CI)/function_readout_router_lanes
 
 # Hold the placed partition to the flow's rules in both modes
 check-placed-station_queue: $(STATION)/6_scan_stitch.odb

@@ -1,6 +1,6 @@
 # Earlier releases, rebuilt from their commits
 #
-# 'make release-build-1.0', 'make release-build-1.1' or 'make release-build-2.0' extracts the release's commit into
+# 'make release-build-1.0', 'make release-build-1.1', 'make release-build-2.0' or 'make release-build-2.1' extracts the release's commit into
 # build/releases/<release>/ and runs that commit's own Makefile there on its layout targets, so
 # that the layouts come from the release's own sources, constraints and flow. The extracted tree is
 # kept while the commit is the same, and its own content stamps decide which stages are redone.
@@ -14,7 +14,9 @@ RELEASE_TARGETS_1.0 := final-station_queue final-readout_router
 RELEASE_TARGETS_1.1 := final-station_queue final-readout_router final-eco1
 RELEASE_COMMIT_2.0 := cf4dde9
 RELEASE_TARGETS_2.0 := final-station_queue final-readout_router
-RELEASE_NAMES := 1.0 1.1 2.0
+RELEASE_COMMIT_2.1 := d3a183e
+RELEASE_TARGETS_2.1 := final-station_queue final-readout_router final-eco2
+RELEASE_NAMES := 1.0 1.1 2.0 2.1
 
 .PHONY: $(foreach release,$(RELEASE_NAMES),release-build-$(release) release-layouts-$(release) release-src-$(release)) \
 	release-layouts-cases

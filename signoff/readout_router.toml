@@ -1,11 +1,14 @@
 # Readout request router, top level: implementation settings
 include = ["signoff/readout_router.limits.toml", "signoff/power_$window.toml"]
-design = "design.json"
+design = "design$bench.json"
 patience = 3
 
-# The power window: "workload" for sign-off, "load" and "idle" for the idle share
+# The power window: "workload" for sign-off, "load" and "idle" for the idle share. The bench:
+# empty for sign-off, "_lanes" for the three lane disable runs alone, which make lane-gatesim runs
+# on the synthesized and final netlists, since a bench takes twelve runs at most.
 [vars]
 window = "workload"
+bench = ""
 
 [files]
 synth = "build/readout_router/synth.v"
@@ -83,3 +86,15 @@ reason = "register-port fields, held for the whole four-phase handshake and take
 top = "readout_router_tb"
 files = ["tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv"]
 plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=idle +gate_checks", "+test=reset_core +gate_checks", "+test=reset_rd +gate_checks", "+test=reset_neighbor +gate_checks", "+test=reset_cfg +gate_checks", "+test=full +gate_checks", "+test=flow +gate_checks", "+test=filter +gate_checks", "+test=map +gate_checks", "+test=override +gate_checks"]
+
+# The lane disable runs
+#
+# A bench has twelve runs at most, and the twelve sign-off runs fill it. The three lane disable
+# runs (each lane disabled and enabled at its exact edges, each reset with lanes disabled, every
+# lane disabled while candidates arrive) therefore stand in a bench of their own, with the gate
+# probes, and count for coverage and mutants. At a release the sign-off bench alone counts, and its
+# map run reads and writes LANE_DISABLE and reads ID.
+[[extra_bench]]
+top = "readout_router_tb"
+files = ["tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv"]
+plusargs = ["+test=lane_edge +gate_checks", "+test=lane_reset +gate_checks", "+test=lane_idle +gate_checks"]
