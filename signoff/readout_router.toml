@@ -81,10 +81,13 @@ reason = "register-port fields, held for the whole four-phase handshake and take
 #
 # The sign-off bench may not reach inside the design, so the probes that check clock activity
 # (each gate open whenever its region works, and closed 256 cycles after the last push while
-# idle) live in this second bench. Its runs count for coverage and mutants, but not at a release.
+# idle) live in this second bench, with the reset probes (the register port's access fields held
+# from the take to the access edge, and the map SRAM pins, the queue SRAMs' write ports and the
+# neighbor FIFO write pointers changing only at their clock edges). Its runs count for coverage and
+# mutants, but not at a release.
 [[extra_bench]]
 top = "readout_router_tb"
-files = ["tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv"]
+files = ["tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv", "tb/reset_probes.sv"]
 plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=idle +gate_checks", "+test=reset_core +gate_checks", "+test=reset_rd +gate_checks", "+test=reset_neighbor +gate_checks", "+test=reset_cfg +gate_checks", "+test=full +gate_checks", "+test=flow +gate_checks", "+test=filter +gate_checks", "+test=map +gate_checks", "+test=override +gate_checks"]
 
 # The lane disable runs
@@ -96,5 +99,5 @@ plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=
 # map run reads and writes LANE_DISABLE and reads ID.
 [[extra_bench]]
 top = "readout_router_tb"
-files = ["tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv"]
+files = ["tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv", "tb/reset_probes.sv"]
 plusargs = ["+test=lane_edge +gate_checks", "+test=lane_reset +gate_checks", "+test=lane_idle +gate_checks"]

@@ -81,8 +81,11 @@ reason = "Gray-coded queue pointers, one bit changing per update"
 #
 # The sign-off bench may not reach inside the design, so the probes that check clock activity
 # (each gate open whenever its region works, and closed 256 cycles after the last push while
-# idle) live in this second bench. Its runs count for coverage and mutants, but not at a release.
+# idle) live in this second bench, with the reset probes (the register port's access fields held
+# from the take to the access edge, and the map SRAM pins, the queue SRAMs' write ports and the
+# neighbor FIFO write pointers changing only at their clock edges). Its runs count for coverage and
+# mutants, but not at a release.
 [[extra_bench]]
 top = "readout_router_tb"
-files = ["rtl/drop_counter.sv", "rtl/map_ram.sv", "rtl/lookup_lane.sv", "rtl/neighbor_link.sv", "rtl/ownership_filter.sv", "rtl/fanout_xbar.sv", "rtl/clock_control.sv", "rtl/reg_file.sv", "rtl/cfg_port.sv", "rtl/port_slice.sv", "rtl/readout_router.sv", "tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv"]
+files = ["rtl/drop_counter.sv", "rtl/map_ram.sv", "rtl/lookup_lane.sv", "rtl/neighbor_link.sv", "rtl/ownership_filter.sv", "rtl/fanout_xbar.sv", "rtl/clock_control.sv", "rtl/reg_file.sv", "rtl/cfg_port.sv", "rtl/port_slice.sv", "rtl/readout_router.sv", "tb/router_model.sv", "tb/readout_router_tb.sv", "tb/gate_probes.sv", "tb/reset_probes.sv"]
 plusargs = ["+test=workload +gate_checks", "+test=latency +gate_checks", "+test=idle +gate_checks", "+test=reset_core +gate_checks", "+test=reset_rd +gate_checks", "+test=reset_neighbor +gate_checks", "+test=reset_cfg +gate_checks", "+test=full +gate_checks", "+test=flow +gate_checks", "+test=filter +gate_checks", "+test=map +gate_checks", "+test=override +gate_checks"]

@@ -1922,6 +1922,86 @@ module readout_router_tb;
     check_chamber_order("after core reset");
     check_counters("chamber order");
     reset_masks();
+    read_id_across_resets();
+  endtask
+
+  // Check every acknowledge of the ID reads
+  // A zero-width acknowledge, raised and cleared by the entering reset in one time step, counts too.
+  bit    id_reads_on;
+  string id_read_where;
+
+  always @(posedge cfg_ack) begin
+    if (id_reads_on && cfg_rdata !== ID_VALUE)
+      fail($sformatf("cfg_rdata (%s)", id_read_where), $sformatf("0x%08h at every acknowledge", ID_VALUE),
+           $sformatf("0x%08h", cfg_rdata));
+  end
+
+  // Read ID with core_rst_n falling between the access edge W and the acknowledge
+  // The read is held until an acknowledge, so a read that the reset loses is taken again after
+  // the release and must then return ID.
+  task automatic read_id_across_resets();
+    localparam int PHASES = 9;
+    longint take_ps;
+    longint access_ps;
+    longint ack_ps;
+    longint fall;
+    longint rise;
+    longint seen_ps;
+    int access_edge;
+    int edges;
+
+    note("ID read across core resets");
+    id_reads_on = 1'b1;
+    for (int i = 0; i < PHASES; i++) begin
+      // Raise the read on an idle port
+      repeat (2) @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      cfg_we = 1'b0;
+      cfg_addr = REG_ID;
+      cfg_wdata = 32'h0;
+      cfg_req = 1'b1;
+      @(posedge cfg_clk);
+      take_ps = now_ps();
+
+      // Step the fall from just after W to just before the acknowledging edge
+      access_edge = int'(core_edges_by(take_ps)) + 4;
+      access_ps = core_edge_ps(access_edge);
+      ack_ps = cfg_edge_after(access_ps, 3);
+      fall = clear_time(access_ps + 1_000 + (ack_ps - access_ps - 2_000) * i / (PHASES - 1));
+      rise = clear_time(fall + 210_000);
+      id_read_where = $sformatf("ID read, core_rst_n falling %0d ps after core edge W %0d and %0d ps before the acknowledging edge",
+                                fall - access_ps, access_edge, ack_ps - fall);
+
+      // Pulse the reset while the handshake runs
+      fork
+        begin
+          wait_until_ps(fall);
+          set_pin("core_rst_n", 1'b0);
+          wait_until_ps(rise);
+          set_pin("core_rst_n", 1'b1);
+        end
+        begin
+          edges = 0;
+          do begin
+            @(posedge cfg_clk);
+            edges++;
+          end while (cfg_ack !== 1'b1 && edges < 64);
+          if (cfg_ack !== 1'b1) fail({"cfg_ack (", id_read_where, ")"}, "1 for the held read", "0");
+          seen_ps = now_ps();
+          @(negedge cfg_clk);
+          cfg_req = 1'b0;
+          do @(posedge cfg_clk); while (cfg_ack !== 1'b0);
+        end
+      join
+      note($sformatf("%s: acknowledge seen at cfg_clk edge %0d after the take, %s", id_read_where, edges,
+                     either(seen_ps < rise, "before the release", "after the release")));
+    end
+    id_reads_on = 1'b0;
+
+    // Run again after the last reset
+    wait_core(20);
+    set_run(1'b1);
+    send_mask_probes("after the ID reads across core resets");
   endtask
 
   // Raise a write on the register port
@@ -2296,7 +2376,51 @@ module readout_router_tb;
     traffic(1'b0);
     wait_drained("register port reset");
     check_counters("register port reset");
+    cut_write_before_access();
     test_mode_reset();
+  endtask
+
+  // Cut a taken write a few ns before its access edge W
+  // The foreign reset reaches the core side two core edges after the fall, so the core side still
+  // performs the access at W. The write may land or be lost, so traffic stays off until
+  // LANE_DISABLE is back at 0.
+  task automatic cut_write_before_access();
+    longint fall;
+    longint rise;
+    longint access_ps;
+    longint access_edge;
+    logic [31:0] data;
+
+    note("LANE_DISABLE write cut by cfg_rst_n just before its access edge");
+    raise_write(REG_LANE_DISABLE, 32'h0000_000F);
+    @(posedge cfg_clk);
+    access_edge = core_edges_by(now_ps()) + 4;
+    access_ps = core_edge_ps(access_edge);
+    fall = clear_time(access_ps - 3_000);
+    wait_until_ps(fall);
+    set_pin("cfg_rst_n", 1'b0);
+
+    // Drop the request inside the reset
+    wait_until_ps(clear_time(fall + 60_000));
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    rise = clear_time(fall + 250_000);
+    wait_until_ps(rise);
+    set_pin("cfg_rst_n", 1'b1);
+    repeat (24) begin
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b0) fail("cfg_ack after the cut LANE_DISABLE write", "0", "1");
+    end
+
+    // Accept either outcome, then enable every lane again
+    reg_read(REG_LANE_DISABLE, data);
+    if (data !== 32'h0 && data !== 32'hF)
+      fail("LANE_DISABLE after a write cut before its access edge", "0x00000000 or 0x0000000f", $sformatf("0x%08h", data));
+    note($sformatf("cfg_rst_n fell %0d ps before core edge W %0d: the cut write %s", access_ps - fall, access_edge,
+                   either(data == 32'hF, "took effect", "was lost")));
+    model.settle_lane_disable(data[3:0]);
+    lane_write(4'h0);
+    reg_expect(REG_LANE_DISABLE, 32'h0, "LANE_DISABLE after the cut write");
   endtask
 
   // Reset the register port with test_mode at 1
@@ -4091,6 +4215,7 @@ module readout_router_tb;
     mask_write_edge = -1;
     lane_write_edge = -1;
     ack_rise_ps = -1;
+    id_reads_on = 1'b0;
     nbr_entries_watched = 1'b0;
     nbr_entries_on = 1'b0;
     nbr_entry_failures = '{0, 0};

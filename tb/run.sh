@@ -32,7 +32,8 @@ sources+=(
 # Build the gate probes in for the gate activity bench, staging entry gates included
 run_args=()
 if [ "${GATE_PROBES:-0}" = 1 ]; then
-  sources+=("$root/tb/gate_probes.sv" "$root/tb/entry_gate_probes.sv" "$root/tb/fifo_gate_probes.sv")
+  sources+=("$root/tb/gate_probes.sv" "$root/tb/entry_gate_probes.sv" "$root/tb/fifo_gate_probes.sv"
+            "$root/tb/reset_probes.sv")
   # Let a failed run reach its end, so that the entry gate summary is still printed. The failed
   # verdict and its assertion line stay in the log for the checks below.
   run_args+=("+gate_checks" "+verilator+error+limit+100")

@@ -78,18 +78,20 @@ unit-entry-gates-cases:
 #
 # The top's testbench with a probe on every regional clock gate and on every staging entry gate,
 # run on the RTL. The sign-off bench may not reach inside the design, so the probes are built only
-# into this bench. Each run ends with lines that sum up its entry gate and FIFO gate checks.
+# into this bench, with the reset probes. Each run ends with lines that sum up its entry gate, FIFO
+# gate and reset probe checks.
 GATE_BENCH := $(BUILD)/tb/gates
-GATE_RUNS := workload latency idle reset_core reset_rd reset_neighbor reset_cfg full flow filter map override
+GATE_RUNS := workload latency idle reset_core reset_rd reset_neighbor reset_cfg full flow filter map override \
+	lane_edge lane_reset lane_idle
 
 .PHONY: gate-activity gate-activity-cases gate-activity-busy-case gate-activity-entry-case gate-activity-slot-case
 gate-activity:
 	@GATE_PROBES=1 TB_OPT=-O0 TB_BUILD=$(GATE_BENCH) tb/run.sh $(GATE_RUNS)
-	@for run in $(GATE_RUNS); do for kind in entry fifo; do \
-		summary=$$(grep -h "^- $$kind gates:" $(GATE_BENCH)/$$run.log); \
+	@for run in $(GATE_RUNS); do for kind in "entry gates" "fifo gates" "reset probes"; do \
+		summary=$$(grep -h "^- $$kind:" $(GATE_BENCH)/$$run.log); \
 		case "$$summary" in \
 			*" 0 failures") echo "$$run: $${summary#- }" ;; \
-			*) echo "$@: $$run has no clean $$kind gate summary, see $(GATE_BENCH)/$$run.log"; exit 1 ;; \
+			*) echo "$@: $$run has no clean $$kind summary, see $(GATE_BENCH)/$$run.log"; exit 1 ;; \
 		esac; \
 	done; done
 	@echo "$@: PASS"
