@@ -14,7 +14,8 @@ macro_lefs = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 	scan-shift-readout_router scan-shift-cases scan-shift-chain-cases x-check x-check-netlist x-check-cases \
 	utilization-station_queue utilization-station_queue-placed utilization-readout_router \
 	utilization-readout_router-placed utilization-cases cell-count cell-count-cases check-floorplan-gate-cases \
-	pin-order-station_queue pin-order-station_queue-placed pin-order-readout_router pin-order-cases
+	pin-order-station_queue pin-order-station_queue-placed pin-order-readout_router pin-order-cases \
+	pin-places-readout_router pin-places-cases
 
 scripts: gated-share scan-shift-station_queue scan-shift-readout_router x-check x-check-netlist \
 	utilization-station_queue utilization-readout_router
@@ -238,6 +239,24 @@ pin-order-cases: CASE_REPORT = $(SCRIPT_CASES)/pin_order_swapped.txt
 pin-order-cases: CASE_EXPECTED = pin order: FAIL west edge, place 0
 pin-order-cases: CASE_INPUT = an order file with the first two west pins swapped
 pin-order-cases: $(STATION)/7_detail_place.odb
+	$(expect_failure)
+
+# Pin places of the top against release 2.1
+#
+# The places file is generated from 2.1's final layout (see its header), and the floorplan puts
+# every signal pin there. The case moves the first pin of that file by one track.
+PIN_PLACES = python3 -B scripts/pin_places.py check
+
+pin-places-readout_router: $(TOP)/final.odb
+	$(PIN_PLACES) --def $(TOP)/final.def --places flow/readout_router/pin_places.tcl
+
+pin-places-cases: CASE_COMMAND = mkdir -p $(SCRIPT_CASES) && sed '0,/^dict set pin_places \(\S*\) {\(\S*\) \([0-9]*\) \([0-9]*\) /s//dict set pin_places \1 {\2 \3 1\4 /' \
+	flow/readout_router/pin_places.tcl > $(SCRIPT_CASES)/pin_places_moved.tcl \
+	&& $(PIN_PLACES) --def $(TOP)/final.def --places $(SCRIPT_CASES)/pin_places_moved.tcl
+pin-places-cases: CASE_REPORT = $(SCRIPT_CASES)/pin_places_moved.txt
+pin-places-cases: CASE_EXPECTED = pin places: FAIL cfg_ack at
+pin-places-cases: CASE_INPUT = a places file with one pin moved
+pin-places-cases: $(TOP)/final.odb
 	$(expect_failure)
 
 # Layout pictures

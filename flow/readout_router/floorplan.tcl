@@ -145,4 +145,12 @@ source [file join [file dirname [info script]] .. common keep_pin_order.tcl]
 source [file join [file dirname [info script]] pin_order.tcl]
 keep_pin_order $pin_order
 
+# Keep the pin places of release 2.1
+#
+# The block replaces release 2.1 in the chip, so every signal pin stays where 2.1 has it, which is
+# also 2.0's place and keeps 1.1's order.
+source [file join [file dirname [info script]] .. common keep_pin_places.tcl]
+source [file join [file dirname [info script]] pin_places.tcl]
+keep_pin_places $pin_places
+
 save_stage 1_floorplan

@@ -30,7 +30,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$$(call run_layout_stage,flow/readout_router/$(2).tcl,$$(TOP),$$(TOP_SETTINGS),$$(TOP_NETLIST),$$(TOP_SDC),$$(TOP)/logs/$(1).log)
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) flow/common/keep_pin_order.tcl flow/readout_router/pin_order.tcl $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)))
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) flow/common/keep_pin_order.tcl flow/readout_router/pin_order.tcl flow/common/keep_pin_places.tcl flow/readout_router/pin_places.tcl $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)))
 $(eval $(call top_stage,2_clock_gates,clock_gates,$(TOP)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP)/2_clock_gates.odb))
 $(eval $(call top_stage,4_grid,grid,$(TOP)/3_scan_swap.odb))
