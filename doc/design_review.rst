@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, R3 by the unit testbench of the clock control, and R4 to R10 by a reading of the landed design, its tests and its documents. E1 to E9 were found by the design review of the revision 1.1 change, which worked concrete cases through the requirements, the specification and the ECO plan before the patch was final, and H1 to H3 by a reading of release 1.0. K1 to K12 were found by the design review of the revision 2.0 change, which worked concrete cases through the requirements, the specification and the change plan before the layouts were final, K13 by the partition's own equivalence check on the first 2.0 netlists, J1 and J2 by a reading of release 1.1, and L1 to L4 by a reading of release 2.0. M1 to M19 were found by the design review of the revision 2.1 change, which worked concrete cases through the requirements, the specification and the change plan, and the netlists of its trial runs. The specification carries every fix, and each row names the testbench run or project script that covers it.
+Before design work the specification was checked against the requirements by working concrete cases through it, and each fault below was shown with its failing case. R1 and R2 were found by a later reading of the specification, R3 by the unit testbench of the clock control, and R4 to R10 by a reading of the landed design, its tests and its documents. E1 to E9 were found by the design review of the revision 1.1 change, which worked concrete cases through the requirements, the specification and the ECO plan before the patch was final, and H1 to H3 by a reading of release 1.0. K1 to K12 were found by the design review of the revision 2.0 change, which worked concrete cases through the requirements, the specification and the change plan before the layouts were final, K13 by the partition's own equivalence check on the first 2.0 netlists, J1 and J2 by a reading of release 1.1, and L1 to L4 by a reading of release 2.0. M1 to M19 were found by the design review of the revision 2.1 change, which worked concrete cases through the requirements, the specification and the change plan, and the netlists of its trial runs. N1 to N6 were found by a reading of release 2.1 and its reset handling, N1 to N3 and N6 with a failing case each, and N4 and N5 by reasoning. The specification carries every fix, and each row names the testbench run or project script that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +310,8 @@ Before design work the specification was checked against the requirements by wor
    * - M4
      - ``cfg_rst_n`` clears the register port's latched access fields asynchronously while the core side can still perform the write for up to two core edges. A reset in the last few nanoseconds before W can write zeros or part of the value, or, as the address bits clear, a write meant for 0x2C can land on 0x28, 0x24, 0x20 or 0x04. 2.0 has the same hazard for its own registers.
      - moderate
-     - The interface now says that a write cut by ``cfg_rst_n`` may leave any register of the port in an unknown state, and that slow control writes every RW register again after a ``cfg_rst_n``. The next base-layer revision should stop resetting the access fields on the register clock side. Not fixed in 2.1, which changes no base layer.
-     - Listed as a known miss. The zero-delay testbench clears all fields at once and cannot show it, and no timed simulation sweeps the reset across W.
+     - Fixed as N2: the access fields have no reset.
+     - See N2.
    * - M5
      - Scan shift and capture with the four new flops.
      - none
@@ -387,3 +387,33 @@ Before design work the specification was checked against the requirements by wor
      - minor
      - Listed in 2.1. The ECO adds no cell, so the call can go at the next change of the stage.
      - LVS of ``readout_router-eco2`` passes. No check counts supply pins in the regular nets.
+   * - N1
+     - A read acknowledged after ``core_rst_n`` falls returned 0. The core side's read result was cleared by the core-side reset while the register clock side, which sees that reset only two ``cfg_clk`` edges later, still took it into ``cfg_rdata``. A read of ``ID`` with the reset falling between W and the acknowledge returned 0x00000000, and in silicon a mix of cleared and kept bits.
+     - serious
+     - The read result has no reset. The acknowledge carries the value read at W, or no acknowledge comes and the access is taken again when the port leaves reset.
+     - The ``reset_core`` run reads ``ID`` nine times with ``core_rst_n`` falling at steps from W + 1 ns to 1 ns before the acknowledging edge, and every acknowledge must carry 0x52520003.
+   * - N2
+     - ``cfg_rst_n`` just before W cleared the access fields on the register clock side while the core side, reset two core edges later, performed the access from them (M4). In zero-delay simulation a write to ``LANE_DISABLE`` became a read of ``ID``. With real delays it could write part of the value or another register.
+     - serious
+     - The access fields (write flag, address, write data) have no reset, so the core side performs the access with the values taken at the ``cfg_clk`` edge, or not at all.
+     - The reset probes of the gate activity bench hold the three fields from the take to W and compare what W performs. The ``reset_cfg`` run cuts a write of 0x0000000F to ``LANE_DISABLE`` with ``cfg_rst_n`` 3 ns before W, and ``lane_reset`` cuts writes at 2 core edges before and after W.
+   * - N3
+     - ``core_rst_n`` cleared the map index, data and command registers and the lane input registers asynchronously while the map SRAMs were still clocked and had to keep their contents. A reset inside an SRAM's setup window changed its address, data and enables there, so a write could land at a mixed address.
+     - serious
+     - These registers take the core reset through a synchronizer that asserts on ``core_clk`` edges too, so the SRAM pins change only at edges. A map write that the reset cuts off is performed at its edge or not at all, and every other entry is kept.
+     - The reset probes check that every map SRAM's ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` change only at ``core_clk`` edges, in every run of the gate activity bench, ``reset_core`` and ``lane_reset`` included.
+   * - N4
+     - The same cause in the partitions: ``core_rst_n`` cleared the queue writers' pointers and the staging flags that drive the queue SRAMs' write ports asynchronously, while the read side, which is reset two ``rd_clk`` edges later, could still read the queues.
+     - moderate
+     - Each partition's core-side reset and the crossbar's station output registers, which the partition samples, assert on ``core_clk`` edges. The partition's layout does not change.
+     - The reset probes check that the eight queue SRAMs' write ports change only at edges of their clock.
+   * - N5
+     - The same cause in the neighbor FIFOs: the write side's reset cleared the write pointer asynchronously, and the slot gates decode it, so a slot that the core side was about to read could get a clock pulse in the two core edges before the core side enters reset.
+     - moderate
+     - The write pointer and the write side's read-pointer synchronizer take a reset that asserts on the neighbor clock's edges. Only the input registers clear at once, which can affect only the slot being written, not yet published.
+     - The reset probes check that each write pointer and read-pointer synchronizer changes only at edges of its clock. A gate pulse itself needs real delays and is not simulated.
+   * - N6
+     - The top's constraints gave ``scan_en`` and ``test_mode`` an input delay on ``core_clk`` only and drop hold from ``core_clk`` to the other clocks, so their hold into the flops and gates on ``rd_clk``, ``nbrw_clk``, ``nbre_clk`` and ``cfg_clk`` was never timed or repaired. No violation was shown.
+     - moderate
+     - Each chain clock gives both pins an input delay of its own with ``-add_delay``, and each reference's paths into the other clocks are cut, as in the partition.
+     - ``scan-hold-readout_router`` lists the worst hold and removal from each pin into each clock, flat at the fast corner in both modes, and fails where a clock's reachable endpoints are not all timed. ``scan-hold-cases`` shows it failing on the old constraints.

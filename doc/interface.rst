@@ -62,7 +62,7 @@ All five clocks are asynchronous to one another.
      - ``cfg_rst_n``
      - register port handshake
 
-Every reset is active low and asynchronous at the pin. A reset must be held low for at least 200 ns, which is four ``cfg_clk`` periods and covers every clock. Its own domain enters reset as soon as the pin falls and leaves it on the second rising edge of the domain's clock after the pin rises.
+Every reset is active low and asynchronous at the pin. A reset must be held low for at least 200 ns, which is four ``cfg_clk`` periods and covers every clock. Its own domain enters reset as soon as the pin falls and leaves it on the second rising edge of the domain's clock after the pin rises. Logic that an SRAM or another side keeps sampling enters reset on the second rising edge of its clock after the pin falls instead: the map SRAM drivers and each station queue's core side after ``core_rst_n``, and each neighbor FIFO's write pointer after ``nbrw_rst_n`` or ``nbre_rst_n`` (the specification, section "Resets", lists them). No port sees this.
 
 Some logic is one side of a crossing between two domains. Such a side is held in reset while either domain is. The other domain's reset reaches it through a two-flop synchronizer on the local clock, so it is asserted and released on local clock edges, two edges after the pin changes. The sides are:
 
@@ -104,13 +104,13 @@ A reset of one domain alone has these effects:
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Every register is set to its reset value (``RUN`` falls, counters clear, the chamber masks and lane disables clear, the history empties). Candidates in the lanes and requests in the lane FIFOs are lost and not counted. Every station queue, staging FIFO and neighbor FIFO is emptied, and the station ports' ``stN_valid`` and ``cfg_ack`` fall within three edges of their own clocks. The map SRAM contents are kept.
+     - Every register is set to its reset value (``RUN`` falls, counters clear, the chamber masks and lane disables clear, the history empties). Candidates in the lanes and requests in the lane FIFOs are lost and not counted. Every station queue, staging FIFO and neighbor FIFO is emptied, and the station ports' ``stN_valid`` and ``cfg_ack`` fall within three edges of their own clocks. The map SRAM contents are kept. A map write that the reset cuts off either writes its entry or leaves it unchanged, and every other entry is kept, so write that entry again after the reset. An access that the register port acknowledges after ``core_rst_n`` falls returns the register's value from before the reset. It is acknowledged as usual, or not at all and then taken again when the port leaves reset if ``cfg_req`` is still 1.
    * - ``rd_rst_n``
      - Every station queue and staging FIFO is emptied and ``stN_valid`` falls at once. Copies already in a station's output register, staging FIFOs or queues when its core side enters reset are lost without a count. Copies that the crossbar offers to a station while its core side is held in reset are dropped and counted in ``DROP_STATION_RESET``. Requests in the lanes and lane FIFOs are kept.
    * - ``nbrw_rst_n``, ``nbre_rst_n``
      - That neighbor FIFO is emptied, and candidates in it are lost and not counted. The lanes, the filter and the stations keep running. No request is made from a FIFO entry that was not written after the reset.
    * - ``cfg_rst_n``
-     - The handshake state on both sides is cleared and ``cfg_ack`` falls at once. Registers keep their values, unless a write is cut off. A write that the reset cuts off may or may not have taken effect, and one cut off in the last core cycles before it is performed can write a changed value, or write a register at another address, because the register port's latched address and data clear while the core side still performs the write. After a ``cfg_rst_n``, slow control must therefore write the RW registers again. A read has no side effect.
+     - The handshake state on both sides is cleared and ``cfg_ack`` falls at once. Registers keep their values. A write that the reset cuts off may or may not have taken effect: the addressed register holds its old or its new value, and no other register changes. A read has no side effect.
 
 Data formats
 ------------
@@ -283,7 +283,7 @@ Disabling a lane stops only the candidates that it has not yet taken. Candidates
 
 A disabled lane's candidates still open these gates: on a neighbor lane, the write side's storage gate (``nbrw`` or ``nbre``) and the clock gate of the FIFO entry that each candidate is written to, because the FIFO is still written. A track-finder lane opens no gate. In both cases the lane's own gate, the filter, crossbar and station gates stay closed for its candidates.
 
-Only ``core_rst_n`` clears ``LANE_DISABLE``, together with every other register. ``rd_rst_n``, ``nbrw_rst_n``, ``nbre_rst_n`` and ``cfg_rst_n`` alone leave it unchanged. A ``cfg_rst_n`` that cuts off a write to it may or may not let the write take effect, and may leave a changed value here or in another register, as for every register (see Clocks and resets). The register port accepts no access while the logic behind it is in reset (see Clocks and resets): a write issued then is not taken, and one still requested when the port leaves reset is taken then as a new access. After any core-side reset, which ``RUN`` at 0 shows, slow control must write ``LANE_DISABLE`` again with the chamber masks.
+Only ``core_rst_n`` clears ``LANE_DISABLE``, together with every other register. ``rd_rst_n``, ``nbrw_rst_n``, ``nbre_rst_n`` and ``cfg_rst_n`` alone leave it unchanged. A ``cfg_rst_n`` that cuts off a write to it may or may not let the write take effect, so the register holds its old or its new value, and no other register changes (see Clocks and resets). The register port accepts no access while the logic behind it is in reset (see Clocks and resets): a write issued then is not taken, and one still requested when the port leaves reset is taken then as a new access. After any core-side reset, which ``RUN`` at 0 shows, slow control must write ``LANE_DISABLE`` again with the chamber masks.
 
 Where two copies of one key reach the filter at different edges, the earlier one is kept. Where they are decided at the same edge, the lower-numbered lane's copy is kept. For copies on a neighbor lane and a track-finder lane the order in which they reach the filter depends on the neighbor clock's phase and is free.
 

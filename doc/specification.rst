@@ -223,13 +223,18 @@ Resets
 
 Each domain has its own active-low reset pin (``core_rst_n``, ``rd_rst_n``, ``nbrw_rst_n``, ``nbre_rst_n``, ``cfg_rst_n``). Every reset synchronizer sits at the top on the free-running clock of its domain, and the partitions receive ``core_rst_n`` and ``rd_rst_n`` already synchronized. A domain's own reset is asserted asynchronously and released synchronously. A reset of another domain reaches the local side of a crossing through a synchronizer on the local clock, so it is asserted and released on local edges, and logic that keeps running never sees an asynchronous change. Each side of a crossing FIFO or queue is held in reset while either of its domains is, and no port accepts a transfer while the logic behind it is in reset.
 
-A reset of the core domain alone (``core_rst_n``) resets the registers, lanes, filter and crossbar, and through the rule above it empties every neighbor FIFO, staging FIFO and station queue. The map SRAM contents are kept.
+Logic that an SRAM or another side keeps sampling through a reset may change only at clock edges, so two kinds of register are treated apart from the rule above:
+
+- Registers that drive SRAM pins, or that a partition samples, take their own domain's reset through the synchronizer too, so it is asserted as well as released on the second edge of their clock after the pin changes. They are the lane input registers and the map index, data and command registers (the map SRAMs' address, data and enables), each partition's core side with the crossbar's station output registers (the queue SRAMs' write ports), and each neighbor FIFO's write pointer and its read-pointer synchronizer, which the FIFO entries' clock gates decode.
+- Data registers that a handshake holds still while the other side samples them have no reset: the register port's access fields (write flag, address and write data), which the core side uses, and its read result, which the register clock side samples. A reset of one side therefore cannot change what the other side takes.
+
+A reset of the core domain alone (``core_rst_n``) resets the registers, lanes, filter and crossbar, and through the rule above it empties every neighbor FIFO, staging FIFO and station queue. The map SRAM contents are kept. A map write that the reset cuts off is performed at its edge with its own index and data, or not at all, so at most the entry that it writes is left old, and every other entry is kept.
 
 A reset of the read domain alone (``rd_rst_n``) empties every station queue and staging FIFO and drops the station ports' valid at once. The lanes and lane FIFOs keep their requests. While a station's core side is held in reset, the crossbar takes that station's request copies, drops them and counts them. It uses the same synchronized reset that the partition receives, so that no copy can reach a partition that is still in reset.
 
 A reset of one neighbor domain alone (``nbrw_rst_n`` or ``nbre_rst_n``) empties that neighbor's FIFO while the lanes, the filter and the stations keep running. The FIFO storage itself has no reset, so the reset never changes a slot that the core side may be reading. On the core side the write pointer passes a three-stage synchronizer while the foreign reset passes two stages, so the core side is always in reset before it can see the cleared pointer and never reads a stale or cleared slot.
 
-A reset of the register port domain alone (``cfg_rst_n``) clears the handshake state on both sides of the register port. The registers keep their values.
+A reset of the register port domain alone (``cfg_rst_n``) clears the handshake state on both sides of the register port. The registers keep their values. A write that the reset cuts off is performed with the address and data taken at the ``cfg_clk`` edge, or not at all, so the addressed register holds its old or its new value and no other register changes.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset pins control every flop directly during scan. The exact edges at which each side leaves reset and accepts again, and the effect of each reset at the ports, are given in the interface specification, section "Clocks and resets".
 
@@ -616,54 +621,14 @@ Both levels hold spare cells for a later metal-only ECO, about 1% of their cells
 
 Every spare input is tied low by the cluster's own ``sg13g2_tielo`` cells, eight inputs at most on each. That holds a spare flop in reset with its clock at 0 and a spare gate closed. Outputs are left open, and no spare is in a scan chain. Spare names start with ``spare_``, and the cell count, the gated-flop share and the scan checks count them apart. Their power is leakage only and stays inside the measured figures. The requirements ask that every cell serve the function, and the spares are the one exception, kept for the ECO that may be needed.
 
-``ID`` is a constant in the register file, so synthesis absorbs it into the read logic, and a metal-only revision must rebuild each bit that it changes from spare cells. The next base-layer revision can make ``ID`` changeable in one metal layer instead. Each ``ID`` bit would then be driven by a tie cell of its own (``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a 0), placed beside the read multiplexer and marked ``dont_touch`` so that optimization keeps it and does not fold the constant back into the logic. A later revision then flips a bit by reconnecting it from its tie cell to one of the other value in a single metal layer (Metal1 or Metal2), with no gate changed. Revision 2.1 makes no such change.
+``ID`` is a constant in the register file, so synthesis absorbs it into the read logic, and a metal-only revision must rebuild each bit that it changes from spare cells. The next base-layer revision can make ``ID`` changeable in one metal layer instead. Each ``ID`` bit would then be driven by a tie cell of its own (``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a 0), placed beside the read multiplexer and marked ``dont_touch`` so that optimization keeps it and does not fold the constant back into the logic. A later revision then flips a bit by reconnecting it from its tie cell to one of the other value in a single metal layer (Metal1 or Metal2), with no gate changed. Neither revision 2.1 nor release 2.2 makes that change.
 
 Revision 2.1: lane disable
 --------------------------
 
-Revision 2.1 adds ``LANE_DISABLE`` (0x2C), one bit per lane, so that slow control can take a track-finder lane or a neighbor link that sends junk out of service without stopping the others, and makes ``ID`` read 0x52520003. The register and its edges are given in the interface specification, sections "Lookup and filter" and "Registers". The revision is an engineering change order in metal only on the routed 2.0 top: its base layers, cells and places are those of 2.0, and only the spare cells of 2.0 and wiring carry the change. The partition is not changed.
+Revision 2.1 adds ``LANE_DISABLE`` (0x2C), one bit per lane, so that slow control can take a track-finder lane or a neighbor link that sends junk out of service without stopping the others, and makes ``ID`` read 0x52520003. The register and its edges are given in the interface specification, sections "Lookup and filter" and "Registers". From release 2.2 the register is part of the RTL and the top is laid out from it. The partition is that of release 2.0.
 
-Function
-~~~~~~~~
-
-In the RTL each lane's ``run`` input becomes ``RUN`` and not the lane's bit. A lane uses ``run`` only where it samples a candidate at edge 1 (``cand_valid && run``), so a disabled lane behaves as every lane does while ``RUN`` is 0: it takes no candidate, counts none, and its busy flag and with it its own clock gate stay closed for its candidates. A neighbor link reads its FIFO whatever ``run`` is, so its entries are still read out and discarded. The four register flops are written like ``CTRL`` in the register file, on the register region's gated clock, reset by the core-side reset, and read back at 0x2C in bits 3:0.
-
-Where each lane is gated
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Synthesis merged ``cand_valid && run`` into one gate per lane, which takes ``RUN`` from the RUN flop through one buffer (lane 0, ``net26837``) or two (lane 3, ``net26838``), or its complement from the flop's second output through a buffer (lanes 1 and 2). The ECO moves only that gate's ``RUN`` input to a spare NOR2 or NAND2 that adds the lane's bit. The candidate pins' paths, which are timed at the pin against their clocks, keep their 2.0 wiring, so the change costs them nothing. ``RUN`` comes from a register on ``core_clk`` and its path has slack to spare: the least, 0.46 ns, is on lane 3, whose gate is 1.1 mm south of the register file, so that its signal is repeated by one inverter in each of three clusters on the way. Lane 1's old buffer (``rebuffer29295``) is left with no load, since a metal-only change cannot remove it.
-
-Spare cells used
-~~~~~~~~~~~~~~~~
-
-The change takes 33 of the top's 297 spares, in 10 of its 36 clusters, and no clock gate. Each function uses the cluster nearest the 2.0 cells that it joins. The register port's read path from the access address into the result flops has about 0.9 ns of slack in 2.0, the least of its paths, so the read-back cells stay in the three clusters beside the result flops, the decodes take buffered copies of the 2.0 address terms and the address flops' second outputs, and the two gates on the capture net sit within 20 um of its driver. A first mapping that loaded the 2.0 decode nets themselves took that slack to 0.001 ns (run r29).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares
-   * - Decode of 0x2C and its write and read strobes
-     - ``spare_c23_nor21``, ``spare_c23_inv0``, ``spare_c21_nand20``, ``spare_c22_nor20``, ``spare_c19_nand21``, ``spare_c22_nand20``
-   * - Decode of 0x00 and its read strobe, for ``ID`` bit 0
-     - ``spare_c21_nand21``, ``spare_c23_nand20``, ``spare_c22_nor21``, ``spare_c22_nand21``
-   * - Register bits 0 to 3, each a flop and its write multiplexer
-     - ``spare_c18``, ``spare_c20``, ``spare_c25``, ``spare_c19`` (``sdfrbp0`` and ``mux20`` of each)
-   * - Read-back of bits 0 to 3 and ``ID`` bit 0 at the result flops
-     - ``spare_c22_inv1``, ``spare_c23_nand21``, ``spare_c22_mux20``, ``spare_c23_mux20``, ``spare_c21_mux20``, ``spare_c23_nor20``, ``spare_c21_nor21``, ``spare_c21_inv0``
-   * - Lane gates, lanes 0 to 3
-     - ``spare_c21_nor20``, ``spare_c18_nand20``, ``spare_c25_nand20``, ``spare_c19_nand20``
-   * - Repeaters of lane 3's gate signal
-     - ``spare_c16_inv0``, ``spare_c13_inv0``, ``spare_c10_inv0``
-
-The ECO stage joins each used spare's inputs to their nets in place of its tie cells, hangs the four flops on leaves of the register gate's clock tree that have room under the fanout limit of 8, resets them from the register file's reset tree, takes their scan enable from the nearest net of the scan enable tree with room, and stitches them into the ``core_clk`` scan chain that passes nearest, after the register flop there. Once connected they count as functional cells in the cell count and in the scan and gated-flop checks. The spares' tie cells stay, with the inputs that the ECO did not use.
-
-``ID`` bit 0 is set where the old input of the bit's result flop meets the read-back multiplexer: an OR with the decode of address 0x00 and a completed read. Bits 1 to 31 of ``ID`` do not change.
-
-Masks
-~~~~~
-
-The changed nets are routed on Metal1 to Metal3 with every other net's wiring in place, and the router may move a wired neighbour aside to make room. TopMetal1, TopMetal2, their vias and the power grid do not change, and neither do the cells, their places, the pins or the outline. The aim was to change only Metal1 to Metal3 and their vias. The nets that the ECO joins lose their 2.0 wires, some of which reach Metal4 and Metal5, and the router moves some neighbours on those layers too, so Metal4, Metal5, Via3 and Via4 change as well, on 59 and 28 nets (run r29, which also gives the attempts to hold them).
+Each lane's ``run`` input is ``RUN`` and not the lane's bit. A lane uses ``run`` only where it samples a candidate at edge 1 (``cand_valid && run``), so a disabled lane behaves as every lane does while ``RUN`` is 0: it takes no candidate, counts none, and its busy flag and with it its own clock gate stay closed for its candidates. A neighbor link reads its FIFO whatever ``run`` is, so its entries are still read out and discarded. The four register flops are written like ``CTRL`` in the register file, on the register region's gated clock, reset by the core-side reset, and read back at 0x2C in bits 3:0.
 
 Targets
 -------
