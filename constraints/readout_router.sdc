@@ -156,7 +156,9 @@ foreach {clock chains} $chain_clocks {
 # Scan enable and test mode, a fifth of the period of each chain's clock
 #
 # Both reach flops and gates on every chain clock, so each clock gets a delay of its own. Each
-# reference times only the flops of its own clock, and its paths into the other clocks are cut.
+# reference times only the flops of its own clock. Where the controls are free (layout and the
+# scan hold check) its paths into the other clocks are cut; elsewhere both are held constant and
+# no path runs through them.
 set ports [get_ports {scan_en test_mode}]
 foreach {clock chains} $chain_clocks {
     set outside [dict get $outside_of $clock]
@@ -164,10 +166,13 @@ foreach {clock chains} $chain_clocks {
     set_input_delay {*}$outside -min 0.0 -add_delay $ports
     set_input_delay {*}$outside -max $budget -add_delay $ports
 }
-foreach reference [dict keys $outside_of] {
-    foreach clock [dict keys $outside_of] {
-        if {$clock ne $reference} {
-            set_false_path -from [get_clocks $reference] -through $ports -to [get_clocks $clock]
+if {[info exists ::scan_controls_free] && $::scan_controls_free} {
+    foreach reference [dict keys $outside_of] {
+        foreach clock [dict keys $outside_of] {
+            if {$clock ne $reference} {
+                # Cut the scan controls' paths from one chain clock's reference into another clock.
+                set_false_path -from [get_clocks $reference] -through $ports -to [get_clocks $clock]
+            }
         }
     }
 }
