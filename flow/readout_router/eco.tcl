@@ -36,9 +36,11 @@ puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns, %d slew, %d capacitance 
 # The hold slack here still carries the extra margin at the SRAM pins, so a path into an SRAM is
 # repaired once it has less than 0.05 ns over the constraints. The history's key compare, the
 # block's latest path, can come out of routing several tenths of a nanosecond late, and one round
-# of repair does not always win it back, so the repair is repeated while setup still fails.
+# of repair does not always win it back, so the repair is repeated while setup still fails. Hold
+# that routing has worn below its margin is repaired as well, so the first round also starts
+# for a hold slack under the hold margin.
 set round 0
-while {$round < $eco_rounds && ($setup_slack < ($round ? 0.0 : $setup_margin) || $hold_slack < 0.0
+while {$round < $eco_rounds && ($setup_slack < ($round ? 0.0 : $setup_margin) || $hold_slack < ($round ? 0.0 : $hold_margin)
         || $slew_faults + $load_faults + $fanout_faults > 0)} {
     incr round
     global_route -start_incremental
