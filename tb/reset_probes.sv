@@ -9,7 +9,8 @@ package reset_watch_pkg;
   int     access_checkers = 0;
   int     pin_checkers [LANES] = '{default: 0};
   int     stray_checkers = 0;
-  int     edge_checkers = 0;
+  int     port_checkers = 0;
+  int     pointer_checkers = 0;
   longint edge_changes = 0;
   longint taken = 0;
   longint performed = 0;
@@ -213,7 +214,8 @@ module edge_change_checker #(
 
   initial begin
     edge_ps = -1;
-    edge_checkers++;
+    if (LABEL == "u_sram write port") port_checkers++;
+    else pointer_checkers++;
   end
 
   always @(posedge clk) edge_ps = now_ps();
@@ -250,13 +252,19 @@ module reset_probe_report;
   initial begin
     placed = 1'b0;
     wait (readout_router_tb.run_started);
-    if (access_checkers != 1) report("reset probe u_cfg_port", "one access checker", $sformatf("%0d", access_checkers));
+    // Each group of checkers is bound in full or not at all. The sign-off command's mutant runs
+    // read the mutated level flattened, which leaves no submodule to bind to, so those groups are
+    // probed in whole-design runs only, and make gate-activity requires every group there.
+    if (access_checkers > 1) report("reset probe u_cfg_port", "one access checker or none", $sformatf("%0d", access_checkers));
     for (int k = 0; k < LANES; k++)
-      if (pin_checkers[k] != 1)
-        report($sformatf("reset probe u_lane%0d map SRAM", k), "one pin checker", $sformatf("%0d", pin_checkers[k]));
+      if (pin_checkers[k] != pin_checkers[0])
+        report($sformatf("reset probe u_lane%0d map SRAM", k), "as many pin checkers as lane 0", $sformatf("%0d", pin_checkers[k]));
+    if (pin_checkers[0] > 1) report("reset probe map SRAM pins", "one pin checker per lane or none", $sformatf("%0d", pin_checkers[0]));
     if (stray_checkers > 0) report("reset probe pin checkers", "every checker in a lane", $sformatf("%0d outside", stray_checkers));
-    if (edge_checkers != 2 * 4 + 2 * 2)
-      report("reset probe edge checkers", "eight queue SRAM write ports and four neighbor FIFO groups", $sformatf("%0d", edge_checkers));
+    if (port_checkers != 0 && port_checkers != 8)
+      report("reset probe queue SRAM write ports", "eight checkers or none", $sformatf("%0d", port_checkers));
+    if (pointer_checkers != 0 && pointer_checkers != 4)
+      report("reset probe neighbor FIFO pointers", "four checkers or none", $sformatf("%0d", pointer_checkers));
     placed = 1'b1;
   end
 
@@ -265,12 +273,13 @@ module reset_probe_report;
   // line as the verdict. A failure here prints an ERROR line, which fails the run.
   final begin
     if (!placed) report("reset probes", "checked when the run starts", "never checked");
-    if (core_edges == 0) report("reset probe u_cfg_port", "core_clk edges", "none");
-    if (taken == 0) report("reset probe u_cfg_port", "register accesses taken", "none");
-    if (pin_changes == 0) report("reset probe map SRAM pins", "pin changes", "none");
-    if (edge_changes == 0) report("reset probe queue SRAM ports and FIFO pointers", "changes", "none");
-    $display("- reset probes: %0d accesses taken, %0d performed, %0d abandoned in a core-side reset, %0d map SRAM pin changes and %0d queue SRAM port and FIFO pointer changes checked, %0d failures",
-             taken, performed, abandoned, pin_changes, edge_changes, failures);
+    if (access_checkers == 1 && core_edges == 0) report("reset probe u_cfg_port", "core_clk edges", "none");
+    if (access_checkers == 1 && taken == 0) report("reset probe u_cfg_port", "register accesses taken", "none");
+    if (pin_checkers[0] == 1 && pin_changes == 0) report("reset probe map SRAM pins", "pin changes", "none");
+    if (port_checkers + pointer_checkers > 0 && edge_changes == 0)
+      report("reset probe queue SRAM ports and FIFO pointers", "changes", "none");
+    $display("- reset probes: %0d access checker, %0d map SRAM pin checkers, %0d queue SRAM write ports and %0d FIFO pointer groups probed, %0d accesses taken, %0d performed, %0d abandoned in a core-side reset, %0d map SRAM pin changes and %0d queue SRAM port and FIFO pointer changes checked, %0d failures",
+             access_checkers, LANES * pin_checkers[0], port_checkers, pointer_checkers, taken, performed, abandoned, pin_changes, edge_changes, failures);
   end
 
 endmodule

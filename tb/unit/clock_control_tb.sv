@@ -79,10 +79,13 @@ module clock_control_tb;
   logic nbrw_storage_clk;
   logic nbre_storage_clk;
   logic core_side_rst_n;
+  logic core_aligned_rst_n;
   logic west_core_rst_n;
   logic east_core_rst_n;
   logic west_write_rst_n;
   logic east_write_rst_n;
+  logic west_pointer_rst_n;
+  logic east_pointer_rst_n;
   logic cfg_core_rst_n;
   logic cfg_side_rst_n;
   logic [STATIONS-1:0] station_core_rst_n;
@@ -169,8 +172,10 @@ module clock_control_tb;
   int unsigned double_edges [GATES];
   bit pulsed [GATES];
   bit reset_before [GATES];
+  bit unknown_before [GATES];
   bit [HISTORY-1:0] pulse_history [GATES];
   bit [HISTORY-1:0] reset_history [GATES] = '{default: '1};
+  bit [HISTORY-1:0] unknown_history [GATES] = '{default: '0};
 
   for (genvar g = 0; g < GATES; g++) begin : g_monitor
     always @(posedge gated_clk[g]) begin
@@ -178,11 +183,15 @@ module clock_control_tb;
       pulsed[g] = 1'b1;
     end
 
-    always @(posedge source_clk[g]) reset_before[g] = region_rst_n[g];
+    always @(posedge source_clk[g]) begin
+      reset_before[g] = region_rst_n[g];
+      unknown_before[g] = $isunknown(region_rst_n[g]);
+    end
 
     always @(negedge source_clk[g]) begin
       pulse_history[g] = {pulse_history[g][HISTORY-2:0], pulsed[g]};
       reset_history[g] = {reset_history[g][HISTORY-2:0], reset_before[g]};
+      unknown_history[g] = {unknown_history[g][HISTORY-2:0], unknown_before[g]};
       pulsed[g] = 1'b0;
       cycles[g]++;
     end
@@ -252,6 +261,15 @@ module clock_control_tb;
     return !reset_history[gate][age];
   endfunction
 
+  // Tell whether the region's reset was still unknown before the rising edge of cycle k
+  // A region whose synchronizer asserts on its clock holds an unknown reset from power-up until
+  // the synchronizer has taken the pin, and such a cycle is neither in reset nor out of it.
+  function automatic bit reset_unknown(int gate, int k);
+    int age = window_length(gate) - 1 - k;
+    if (age >= HISTORY || age < 0) return 1'b0;
+    return unknown_history[gate][age];
+  endfunction
+
   // Expect one run of pulses that starts in [first_min, first_max] and ends in [last_min, last_max]
   // The pattern has 1 where a pulse is required, 0 where none is allowed and - where either is.
   function automatic string span(int length, int first_min, int first_max, int last_min, int last_max);
@@ -270,16 +288,18 @@ module clock_control_tb;
 
   // Compare a window with its pattern
   // Pulses must form a single run, and with count given the run must have exactly that length.
-  function automatic void compare(string group, int gate, string cause, string expected, int count = -1);
+  // The first settle cycles, whose region reset was still unknown, take no part in the run.
+  function automatic void compare(string group, int gate, string cause, string expected, int count = -1,
+                                  int settle = 0);
     string seen = pulses(gate);
     int runs = 0;
     int ones = 0;
     bit passed = (window_length(gate) <= HISTORY);
 
     for (int k = 0; k < seen.len(); k++) begin
-      if (seen[k] == "1") begin
+      if (seen[k] == "1" && k >= settle) begin
         ones++;
-        if (k == 0 || seen[k-1] == "0") runs++;
+        if (k == settle || seen[k-1] == "0") runs++;
       end
       if (expected[k] != "-" && expected[k] != seen[k]) passed = 1'b0;
     end
@@ -432,12 +452,17 @@ module clock_control_tb;
     for (int gate = 0; gate < GATES; gate++) begin
       string expected = "";
       bit reached = 1'b0;
+      int settle = 0;
 
       if (unspecified[gate]) continue;
 
       for (int k = 0; k < window_length(gate); k++) begin
-        reached |= in_reset(gate, k);
-        if (in_reset(gate, k) || in_reset(gate, k - 1)) expected = {expected, "1"};
+        reached |= in_reset(gate, k) && !reset_unknown(gate, k);
+        if (reset_unknown(gate, k) || reset_unknown(gate, k - 1)) begin
+          expected = {expected, "-"};
+          if (settle == k) settle = k + 1;
+        end
+        else if (in_reset(gate, k) || in_reset(gate, k - 1)) expected = {expected, "1"};
         else if (in_reset(gate, k - 2)) expected = {expected, "-"};
         else expected = {expected, "0"};
       end
@@ -446,7 +471,7 @@ module clock_control_tb;
         tally(group, reached);
         if (!reached) $error("%s: %s %s: the region never entered reset", group, gate_name(gate), cause);
       end
-      compare(group, gate, cause, expected);
+      compare(group, gate, cause, expected, -1, settle);
     end
   endfunction
 

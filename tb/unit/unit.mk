@@ -94,6 +94,9 @@ gate-activity:
 			*) echo "$@: $$run has no clean $$kind summary, see $(GATE_BENCH)/$$run.log"; exit 1 ;; \
 		esac; \
 	done; done
+	@for run in $(GATE_RUNS); do \
+		grep -q "^- reset probes: 1 access checker, 4 map SRAM pin checkers, 8 queue SRAM write ports and 4 FIFO pointer groups probed" \
+			$(GATE_BENCH)/$$run.log || { echo "$@: $$run did not bind every reset probe"; exit 1; }; done
 	@echo "$@: PASS"
 
 gate-activity-cases: gate-activity-busy-case gate-activity-entry-case gate-activity-slot-case
