@@ -49,10 +49,13 @@ module clock_control
   output logic                              nbrw_storage_clk,
   output logic                              nbre_storage_clk,
   output logic                              core_side_rst_n,
+  output logic                              core_aligned_rst_n,
   output logic                              west_core_rst_n,
   output logic                              east_core_rst_n,
   output logic                              west_write_rst_n,
   output logic                              east_write_rst_n,
+  output logic                              west_pointer_rst_n,
+  output logic                              east_pointer_rst_n,
   output logic                              cfg_core_rst_n,
   output logic                              cfg_side_rst_n,
   output logic [STATIONS-1:0]               station_core_rst_n,
@@ -99,6 +102,17 @@ module clock_control
     .rst_sync_n(core_side_rst_n)
   );
 
+  // Reset the map SRAM drivers and the station outputs on core_clk edges alone
+  reset_sync #(
+    .ALIGNED(1'b1)
+  ) u_reset_core_aligned (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .foreign_rst_n(1'b1),
+    .test_mode(test_mode),
+    .rst_sync_n(core_aligned_rst_n)
+  );
+
   reset_sync u_reset_west_core (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -131,6 +145,27 @@ module clock_control
     .rst_sync_n(east_write_rst_n)
   );
 
+  // Reset the FIFO write pointers on the neighbor clock edges alone
+  reset_sync #(
+    .ALIGNED(1'b1)
+  ) u_reset_west_pointer (
+    .clk(nbrw_clk),
+    .rst_n(nbrw_rst_n),
+    .foreign_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(west_pointer_rst_n)
+  );
+
+  reset_sync #(
+    .ALIGNED(1'b1)
+  ) u_reset_east_pointer (
+    .clk(nbre_clk),
+    .rst_n(nbre_rst_n),
+    .foreign_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_sync_n(east_pointer_rst_n)
+  );
+
   reset_sync u_reset_cfg_core (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -147,7 +182,10 @@ module clock_control
     .rst_sync_n(cfg_side_rst_n)
   );
 
-  reset_sync u_reset_station_core0 (
+  // Reset each partition's core side on core_clk edges alone
+  reset_sync #(
+    .ALIGNED(1'b1)
+  ) u_reset_station_core0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .foreign_rst_n(rd_rst_n),
@@ -155,7 +193,9 @@ module clock_control
     .rst_sync_n(station_core_rst_n[0])
   );
 
-  reset_sync u_reset_station_core1 (
+  reset_sync #(
+    .ALIGNED(1'b1)
+  ) u_reset_station_core1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .foreign_rst_n(rd_rst_n),
@@ -163,7 +203,9 @@ module clock_control
     .rst_sync_n(station_core_rst_n[1])
   );
 
-  reset_sync u_reset_station_core2 (
+  reset_sync #(
+    .ALIGNED(1'b1)
+  ) u_reset_station_core2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .foreign_rst_n(rd_rst_n),
@@ -171,7 +213,9 @@ module clock_control
     .rst_sync_n(station_core_rst_n[2])
   );
 
-  reset_sync u_reset_station_core3 (
+  reset_sync #(
+    .ALIGNED(1'b1)
+  ) u_reset_station_core3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .foreign_rst_n(rd_rst_n),
