@@ -13,10 +13,11 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-function-top ci-function-rest ci-layout ci-benches ci-early check-placed-station_queue check-placed-cases
 
-# Run five lanes side by side, each in order: the function checks of the top, those of the
-# partition with the lane disable bench, the layout and its checks, the benches of the
-# project's own, and the gate activity bench's failing cases. The lanes write no file in common.
-# Lines are written whole, so the log interleaves the lanes line by line.
+# Run four lanes side by side, each in order: the function checks of the top, those of the
+# partition with the lane disable bench, the layout and its checks, and the benches of the
+# project's own. The lanes write no file in common. Lines are written whole, so the log
+# interleaves the lanes line by line. The gate activity bench's failing cases, each a whole build
+# of the bench, run in make signoff.
 CI_LAYOUT := place-station_queue check-placed-station_queue check-placed-cases \
 	equiv-station_queue equiv-cases ci-early check-floorplan-station_queue check-floorplan-cases \
 	gated-share x-check scan-shift-station_queue scripts-cases flat-cases \
@@ -25,8 +26,7 @@ CI_BENCHES := unit-clock-control unit-clock-control-cases unit-entry-gates unit-
 	gate-activity power-breakdown-cases
 
 ci:
-	@$(MAKE) --no-print-directory -j5 --output-sync=line ci-function-top ci-function-rest ci-layout ci-benches \
-		ci-gate-cases
+	@$(MAKE) --no-print-directory -j4 --output-sync=line ci-function-top ci-function-rest ci-layout ci-benches
 	@echo "ci: PASS"
 
 ci-layout:
@@ -39,8 +39,8 @@ ci-benches:
 
 # Build the gate activity bench's three failing cases side by side, each in a folder of its own,
 # since each build leaves most cores idle for a while
-.PHONY: ci-gate-cases
-ci-gate-cases:
+.PHONY: gate-activity-cases-parallel
+gate-activity-cases-parallel:
 	@$(MAKE) --no-print-directory -j3 --output-sync=target gate-activity-busy-case gate-activity-entry-case \
 		gate-activity-slot-case
 
