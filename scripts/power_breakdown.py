@@ -125,11 +125,18 @@ def read_figures(path):
 def design_of(config, root):
     try:
         with open(config, "rb") as handle:
-            design = tomllib.load(handle)["design"]
+            settings = tomllib.load(handle)
+        design = settings["design"]
     except OSError as error:
         raise CheckError(f"missing input {config}: {error.strerror}")
     except (tomllib.TOMLDecodeError, KeyError):
         raise CheckError(f"{config} names no design description")
+
+    # Fill in the configuration's own variables at their defaults
+    for name, value in settings.get("vars", {}).items():
+        design = design.replace(f"${name}", str(value))
+    if "$" in design:
+        raise CheckError(f"{config} names its design description with an unknown variable: {design}")
     return os.path.join(root, design)
 
 
