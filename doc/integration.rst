@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The readout request router is delivered as one hard macro, ``readout_router``, with four instances of the hardened station queue partition ``station_queue`` inside. You place it as a single block, feed it from the chip's TopMetal2 grid, and balance the chip's clock tree against the insertion delays given below. This page describes release 2.0, built and signed off by run r27 at commit cf4dde9, and release 2.1, its metal-only revision. The section "Revision 2.1" says what changes for you against 2.0, and the section "Revision 2.0" what 2.0 changed against release 1.1. Every figure on this page was measured on the layouts of run r27 unless its table or sentence names another run.
+The readout request router is delivered as one hard macro, ``readout_router``, with four instances of the hardened station queue partition ``station_queue`` inside. You place it as a single block, feed it from the chip's TopMetal2 grid, and balance the chip's clock tree against the insertion delays given below. This page describes release 2.2, built and signed off by run r34 at commit 6c1648f, with the figures of release 2.0 (run r27, commit cf4dde9) where 2.2 keeps its design. The section "Release 2.2" says what changes for you against 2.1 and gives the figures of 2.2 that differ, the section "Revision 2.1" what 2.1 changed against 2.0, and the section "Revision 2.0" what 2.0 changed against release 1.1. Every other figure on this page was measured on the layouts of run r27 unless its table or sentence names another run.
 
 Views
 -----
@@ -34,6 +34,22 @@ You build every view from the repository with ``make handoff`` into ``build/``. 
      - ``build/station_queue/station_queue_func.sdc``, ``_shift.sdc``
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C). The block's GDS holds the partitions' and the SRAMs' layouts, so you need no other GDS to stream out. The netlist instantiates ``station_queue`` four times and the SRAMs by their kit names.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 repairs the reset handling of 2.1 (release notes, "Release 2.2", and design review, N1 to N6). Its function, registers and ports are those of 2.1, ``ID`` (0x52520003) included, and the top is laid out anew from the RTL. Its views are built into ``build/readout_router/`` under the names of the table above, and the partition's views are those of 2.0, unchanged.
+
+What changes for you:
+
+- Resets. A write that ``cfg_rst_n`` cuts off leaves the addressed register old or new and no other register changed, so slow control no longer has to write every RW register again after a ``cfg_rst_n``. A read acknowledged after ``core_rst_n`` falls returns the register's value. A map write that ``core_rst_n`` cuts off leaves only its own entry in doubt (interface specification, "Clocks and resets").
+- Timing views, netlist, parasitics and GDS. Replace every view of the block with those of 2.2. Time the ports again against them, and balance the chip's clock tree again against the insertion delays of run r34 (``core_clk`` reaches its latest leaf at 3.43 ns and ``rd_clk`` at 1.90 ns at the slow corner, with flat skews of 0.563 and 0.172 ns, and the partitions' clock ports at 2.02 to 2.18 ns and 1.19 to 1.27 ns).
+- Scan. ``scan_en`` and ``test_mode`` are now timed against every chain clock, a fifth of its period each, and the block's hold from them into every clock's flops is repaired (``make scan-hold-readout_router``).
+
+What stays as in 2.1:
+
+- The outline, every signal pin's place, layer and size, and the supply straps. The abstract differs from 2.1's only in the pins' antenna figures.
+- The partition, its GDS and its views, compared by checksum with those of 2.0.
 
 Revision 2.1
 ~~~~~~~~~~~~

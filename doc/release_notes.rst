@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 repairs the reset handling of release 2.1 and keeps its function, registers and ports, ``ID`` (0x52520003) included. The top is laid out anew from the RTL, which now carries ``LANE_DISABLE``, and every signal pin stays at its 2.1 place, so the block replaces 2.1 in the chip. The partition is that of release 2.0, checksum for checksum. Its sign-off is given under Sign-off below.
+
+What changed
+~~~~~~~~~~~~
+
+- Register port. Its access fields (write flag, address, write data) and its read result have no reset. A ``cfg_rst_n`` just before the core edge W could clear the fields while the core side still performed the write from them, so a write could land as a changed value or on another register, and a ``core_rst_n`` between W and the acknowledge could return 0 for a read (design review, N1, N2 and M4). A cut-off write now leaves the addressed register old or new and no other register changed, and an acknowledged read returns what was read at W.
+- Map SRAMs. The lane input registers and the map index, data and command registers take a core reset that is asserted and released on ``core_clk`` edges, so the map SRAMs' address, data and enables change only at edges. A map write that ``core_rst_n`` cuts off writes its entry or leaves it, and every other entry is kept (N3).
+- Queue SRAMs. Each partition's core-side reset and the crossbar's station output registers assert on ``core_clk`` edges too, so the queue SRAMs' write ports change only at edges (N4). This changes the partition's inputs, not its layout.
+- Neighbor FIFOs. Each write pointer and the write side's read-pointer synchronizer reset on the neighbor clock's edges, so no slot gate can pulse for a slot that the core side may still read (N5).
+- Constraints. ``scan_en`` and ``test_mode`` have an input delay on every chain clock, a fifth of its period, so their hold into the flops and gates on ``rd_clk``, ``nbrw_clk``, ``nbre_clk`` and ``cfg_clk`` is repaired in the layout and checked by ``make scan-hold-readout_router`` (N6).
+- Layout. The top is laid out from the RTL with the flow of release 2.0. The floorplan puts every signal pin at its place in 2.1 (``flow/readout_router/pin_places.tcl``, generated from 2.1's rebuilt final DEF, checked by ``make pin-places-readout_router``), and the routed repair also runs for hold that routing wore below its margin. The abstract differs from 2.1's only in the pins' antenna figures.
+- Testbench. The ``reset_core`` run reads ``ID`` with ``core_rst_n`` falling at nine phases between W and the acknowledge, and ``reset_cfg`` cuts a ``LANE_DISABLE`` write with ``cfg_rst_n`` 3 ns before W. The gate activity bench adds reset probes: the register port's fields held from the take to W, and the map SRAM pins, the queue SRAMs' write ports and the neighbor FIFO pointers changing only at their clock edges. Each of these checks fails on the RTL of 2.1. The three lane disable runs are a bench of their own in the top's configuration, and ``make lane-gatesim`` runs them on the netlists.
+- Build. ``eco/`` and ``flow/readout_router/eco2.tcl`` hold the ECO of 2.1 and are no longer part of the build. They run at commit d3a183e, and ``make release-build-2.1`` rebuilds release 2.1 from that commit, whose final DEFs equal those of run r32 (``releases/2.1.sha256``).
+
+Sign-off
+~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 6c1648f, with an empty ``build/`` and an empty HOME, rebuilt both levels and gave SIGNOFF PASS for ``station_queue`` (29 passed) and ``readout_router`` (30 passed). Its own checks passed up to the power breakdown, which could not read the top's configuration, whose design description now holds a variable. Commit b49979f mended that script, and the power breakdown and the remaining own checks then passed on the same build. ``--release`` passed for both levels (30 and 31 passed, record included), and ``signoff/pending`` is empty (run r34).
+
+.. list-table:: Release 2.2 against 2.1 (run r34, commit 6c1648f, and run r32, commit d3a183e)
+   :header-rows: 1
+
+   * - Figure
+     - 2.2
+     - 2.1
+   * - Sign-off setup / hold of the block
+     - +0.306 / +0.069 ns
+     - +0.306 / +0.100 ns
+   * - Flat setup / hold, flow's and sign-off extraction
+     - +0.238 / +0.047 and +0.306 / +0.059 ns
+     - +0.263 / +0.086 and +0.294 / +0.084 ns
+   * - Scan enable and test mode hold into every chain clock, flat, fast corner
+     - every reachable endpoint timed, worst +0.390 ns (``test_mode`` into ``cfg_clk``)
+     - not timed
+   * - Signal pins at their 2.1 places
+     - 473 of 473
+     - 473 of 473
+   * - Full-load power, idle share
+     - 67.559 mW, 7.3%
+     - 67.741 mW, 7.5%
+   * - Workload run with SRAMs
+     - 50.377 mW
+     - 50.552 mW
+   * - IR drop of the block, DRC, LVS
+     - 0.098%, 0, clean
+     - 0.078%, 0, clean
+   * - ``core_clk`` / ``rd_clk`` skew, flat
+     - 0.563 / 0.172 ns
+     - 0.549 / 0.215 ns
+   * - Mutants, sign-off bench, block / partition
+     - 29 of 30 and 20 of 20 / 29 of 30 and 19 of 20
+     - 29 of 30 and 20 of 20 / 29 of 30 and 19 of 20
+   * - Coverage, lines / branches, block
+     - 99.7% / 99.6%
+     - 99.4% / 99.1%
+   * - Placed cells, spares aside
+     - 79,818 with 1,125 spares
+     - 78,013 with 1,092 spares
+   * - Synthesized cells of the top
+     - 17,527
+     - 17,339
+
+The block's surviving mutant is the station arbiter's pointer update while its station is in reset (see Known limits). The general mutants of 2.1 and 2.2 are drawn from different RTL, so the two columns do not count the same mutants.
+
+Known limits
+~~~~~~~~~~~~
+
+- The reset probes check in zero-delay simulation that the repaired registers change only at clock edges. The timing of the new synchronous assertion is signed off, but no timed simulation sweeps a reset across an SRAM edge.
+- A regional gate that a reset opens can still start between clock edges, since its reset term clears asynchronously. Every gate in front of an SRAM is already open whenever that SRAM's enables are active, so the SRAM is not clocked with changing pins, but the other regions can see a short first pulse.
+- The flops that take the new edge-aligned resets come up unknown in four-state simulation until their synchronizer has taken the pin, two edges after power-up.
+- The sign-off command's mutant runs read the mutated level flattened, so the reset probes bind there only where a submodule survives. ``make gate-activity`` requires every probe.
+- The block's sign-off bench does not catch the station arbiter's pointer update taken while its station is in reset (``grant[s] && !in_reset[s]`` stuck at 1 in ``u_xbar``), because no run checks the grant order right after a station's reset. It is within the bars and needs a better test.
+
 Release 2.1
 -----------
 

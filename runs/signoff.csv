@@ -5,19 +5,19 @@ readout_router,bench_idle_start_ns,28644
 readout_router,bench_latency_cycles,9
 readout_router,bench_load_end_ns,52978
 readout_router,bench_load_start_ns,15550
-readout_router,cell_area_um2,548762
+readout_router,cell_area_um2,574259
 readout_router,core_area_um2,6.801e+06
 readout_router,die_area_um2,6.92359e+06
-readout_router,excepted_endpoints,7722
+readout_router,excepted_endpoints,7594
 readout_router,exceptions,17
-readout_router,hold_slack_ns,0.099797
+readout_router,hold_slack_ns,0.068775
 readout_router,max_delays_ns,8.3
 readout_router,period_ns,8.3167
-readout_router,power_mw,50.5467
-readout_router,setup_slack_ns,0.304237
-readout_router,synth_cells,17366
-readout_router,timed_endpoints,25217
-readout_router,wire_length_um,2.89594e+06
+readout_router,power_mw,50.377
+readout_router,setup_slack_ns,0.305822
+readout_router,synth_cells,17527
+readout_router,timed_endpoints,25124
+readout_router,wire_length_um,2.84161e+06
 readout_router-eco2,bench_drain_pct,100
 readout_router-eco2,bench_idle_end_ns,32902
 readout_router-eco2,bench_idle_start_ns,28644
