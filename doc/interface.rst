@@ -232,7 +232,7 @@ Candidate ports
 
 There is no backpressure on any candidate port. A candidate can be sent in every cycle of its clock. While ``RUN`` is 0, candidates are ignored and not counted, and neighbor FIFO entries are read out and discarded. In revision 2.1 the same holds for the candidates of one lane while its ``LANE_DISABLE`` bit is 1 (see Lane disable below).
 
-A neighbor candidate is written into an 8-entry FIFO on its own clock and read into its lane on ``core_clk``. The core side reads one entry in every core cycle, faster than the neighbor can write. The write side sees a read only after the pointer has crossed both ways through three-flop synchronizers, about six ``nbrw_clk`` cycles, so it sees at most 7 entries, and the FIFO cannot fill. A neighbor candidate is written into the FIFO at the neighbor clock edge after the one that samples it, and its lane's edge 1 is the fourth ``core_clk`` edge after that write, unless older entries are still waiting. If it ever did, the new candidate would be dropped without a count, and the testbench asserts that this never happens.
+A neighbor candidate is written into an 8-entry FIFO on its own clock and read into its lane on ``core_clk``. It is written into the FIFO at the neighbor clock edge after the one that samples it, and its lane's edge 1 is the fourth ``core_clk`` edge after that write, unless older entries are still waiting. The core side reads one entry in every core cycle, faster than the neighbor can write. The write side sees a read only after the pointer has crossed both ways through three-flop synchronizers, about six ``nbrw_clk`` cycles, so it sees at most 7 entries, and the FIFO cannot fill. If it ever did, the new candidate would be dropped without a count, and the testbench asserts that this never happens.
 
 Lookup and filter
 -----------------
