@@ -265,7 +265,7 @@ signoff: handoff
 		scan-hold-cases utilization-station_queue utilization-readout_router scan-shift-station_queue scan-shift-readout_router \
 		gated-share x-check x-check-netlist unit-clock-control unit-entry-gates gate-activity idle-power cell-count \
 		compare-views plain-sdc-check power-breakdown pin-order-station_queue pin-order-readout_router pin-places-readout_router \
-		pin-places-cases lane-gatesim gate-activity-cases-parallel
+		pin-places-cases lane-gatesim gate-activity-cases-parallel bench-clear-case
 
 # Apply the release bars to both levels on the build that make signoff left
 release:

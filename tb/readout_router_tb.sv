@@ -575,6 +575,8 @@ module readout_router_tb;
   service_e    service_kind;
   string       service_text;
   int          service_limit;
+  int          service_first;
+  int          service_last;
   bit          service_write;
   logic [7:0]  service_addr;
   logic [31:0] service_data;
@@ -595,7 +597,7 @@ module readout_router_tb;
       wait (service_go);
       case (service_kind)
         SERVICE_ACCESS: serve_access(service_write, service_addr, service_data, service_result);
-        SERVICE_COUNTERS: serve_counters(service_text);
+        SERVICE_COUNTERS: serve_counters(service_text, service_first, service_last);
         default: serve_drain(service_text, service_limit);
       endcase
       service_done = 1'b1;
@@ -612,8 +614,11 @@ module readout_router_tb;
     rdata = service_result;
   endtask
 
-  task automatic check_counters(string where);
+  // Check the counters of causes first to last, every cause by default
+  task automatic check_counters(string where, int first = 0, int last = CAUSES - 1);
     service_text = where;
+    service_first = first;
+    service_last = last;
     service(SERVICE_COUNTERS);
   endtask
 
@@ -667,7 +672,7 @@ module readout_router_tb;
   endtask
 
   // Compare counters with the model
-  task automatic serve_counters(string where);
+  task automatic serve_counters(string where, int first, int last);
     logic [31:0] data;
     string range;
     string names [CAUSES] = '{"DROP_LANE_FULL", "DROP_OWNER", "DROP_DUPLICATE", "DROP_NO_STATION",
@@ -677,7 +682,7 @@ module readout_router_tb;
     int sum_high;
     string seen_text;
     seen_text = "";
-    for (int cause = 0; cause < CAUSES; cause++) begin
+    for (int cause = first; cause <= last; cause++) begin
       sum_seen = 0;
       for (int i = 0; i < 4; i++) begin
         serve_access(1'b0, 8'(REG_DROP_LANE_FULL + 4 * cause + i), 32'h0, data);
@@ -692,7 +697,10 @@ module readout_router_tb;
         fail($sformatf("%s total (%s)", names[cause], where), $sformatf("%0d to %0d", sum_low, sum_high),
              $sformatf("%0d", sum_seen));
     end
-    note($sformatf("counters checked (%s):%s", where, seen_text == "" ? " all zero" : seen_text));
+    note($sformatf("%s checked (%s):%s", first == 0 && last == CAUSES - 1 ? "counters" :
+                   first == last ? $sformatf("%s counters", names[first]) :
+                   $sformatf("%s to %s counters", names[first], names[last]),
+                   where, seen_text == "" ? " all zero" : seen_text));
   endtask
 
   // Wait for the ports to drain
@@ -1603,12 +1611,19 @@ module readout_router_tb;
   endfunction
 
   // Clear every counter with its own write
-  task automatic clear_each_counter();
+  // With check_each set, the four counters of a cause are read back after each write to one of
+  // them, so that a write that leaves its own counter, or clears another of that cause, fails at
+  // that write. After a cause's last write, the counters of the causes still to be cleared are read
+  // back too. A write that clears a counter of a cause already cleared is not seen here. Used where
+  // every counter holds an exact count of its own above zero.
+  task automatic clear_each_counter(bit check_each = 1'b0);
     for (int cause = 0; cause < CAUSES; cause++) begin
       for (int i = 0; i < 4; i++) begin
         reg_write(8'(REG_DROP_LANE_FULL + 4 * cause + i), 32'h0);
         model.clear_counter(cause_e'(cause), i);
+        if (check_each) check_counters($sformatf("after the write to counter %0d", i), cause, cause);
       end
+      if (check_each && cause < CAUSES - 1) check_counters("after the cause's last write", cause + 1, CAUSES - 1);
     end
   endtask
 
@@ -2607,7 +2622,7 @@ module readout_router_tb;
     note("counters cleared one by one while idle");
     wait_core(HISTORY_LIFETIME + 40);
     check_status(4'h0, 1'b1, "before the clears");
-    clear_each_counter();
+    clear_each_counter(1'b1);
     check_counters("cleared while idle");
 
     note("counter saturation, eight copies dropped per cycle");

@@ -161,3 +161,28 @@ gate-activity-slot-case:
 	fi; \
 	grep -h -e '^- fifo gate lane 1 slot 2:' -e '^- fifo gates:' $$log | sed 's/^- //'
 	@echo "$@: only the gate of lane 1 slot 2 failed, as it must"
+
+# Sign-off bench cases
+#
+# The full run must fail on a copy of the RTL whose no-station counter clears are decoded to every
+# lane but the one written, and only on the no-station counter checks. Each write then clears the
+# other three lanes' counts and leaves its own, which the full run's final check cannot see, since
+# all four writes together still clear every counter. The run reads each cause's four counters
+# back after every single clear.
+BENCH_CLEAR_CASE := $(BUILD)/tb/no_station_clear_other_lanes
+.PHONY: bench-clear-case
+bench-clear-case: CASE_COMMAND = TB_BUILD=$(BENCH_CLEAR_CASE)/build TB_RTL=$(BENCH_CLEAR_CASE)/rtl tb/run.sh full
+bench-clear-case: CASE_REPORT = $(BENCH_CLEAR_CASE)/run.log
+bench-clear-case: CASE_EXPECTED = port DROP_NO_STATION\[1\] (after the write to counter 0) expected 3 seen 0
+bench-clear-case: CASE_INPUT = no-station counter clears decoded to the other lanes
+bench-clear-case:
+	@rm -rf $(BENCH_CLEAR_CASE) && mkdir -p $(BENCH_CLEAR_CASE)/rtl && cp rtl/*.sv $(BENCH_CLEAR_CASE)/rtl/
+	@sed -i '/no_station_clear\[i\] <=/s/(member == /(member != /' $(BENCH_CLEAR_CASE)/rtl/reg_file.sv
+	@grep -q 'no_station_clear\[i\] <=.*(member != ' $(BENCH_CLEAR_CASE)/rtl/reg_file.sv
+	$(expect_failure)
+	@log=$(BENCH_CLEAR_CASE)/build/full.log; \
+	if grep '^ERROR' $$log | grep -v -q ' port DROP_NO_STATION'; then \
+		echo "$@: full also failed on other checks, see $$log"; exit 1; \
+	fi; \
+	grep -c '^ERROR' $$log | sed 's/$$/ no-station counter checks failed/'
+	@echo "$@: only the no-station counter checks failed, as they must"
