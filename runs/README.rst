@@ -326,8 +326,18 @@ Each row is a run of the flow or of the sign-off command that decided something.
      - 0
      - 0
      - 574,259 top
+   * - r35
+     - 42204a1, clean checkout
+     - both
+     - counter clears read back one by one in the sign-off bench: ``make signoff`` and ``--release`` SIGNOFF PASS for both, every own check passed, the layouts of r34
+     - +0.306
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 574,259 top
 
 Records
 -------
 
-A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) *release flops for the read and neighbor gates* (r13), *the top signed off* (r14), *one make signoff from a clean checkout* (r15), *the sign-off bench reached inside the design* (r16), *release candidate signed off* (r17), *release 1.0* (r18), *the chamber mask ECO* (r19), *clean sign-off of the first ECO layout* (r20), *release 1.1 signed off* (r21), *release 1.1* (r22), *power by group at full load* (r23), *first 2.0 layouts* (r24), *first clean sign-off of 2.0* (r25), *pin order, lane gate balance and the staging read* (r26), *release 2.0* (r27), *the ECO plan of revision 2.1* (r28), *its trial runs* (r29), *the first clean run of 2.1, stopped* (r30), *the second, cut off* (r31), *release 2.1* (r32), *the reset repair's layouts* (r33) and *release 2.2* (r34). runs/signoff.csv holds the figures that the sign-off command recorded.
+A short record in this folder goes with each decisive run: *staging depth* (r01, r02), *regional gate enables* (r03, r04), *partition outline* (r05, r06), *first full sign-off of the partition* (r06), *first mutation run of the top* (r07), *partition signed off* (r08) *top routed with the planned trunk* (r09) *the top's final layout checked* (r10) *idle power share* (r11), *surviving mutants answered* (r12) *release flops for the read and neighbor gates* (r13), *the top signed off* (r14), *one make signoff from a clean checkout* (r15), *the sign-off bench reached inside the design* (r16), *release candidate signed off* (r17), *release 1.0* (r18), *the chamber mask ECO* (r19), *clean sign-off of the first ECO layout* (r20), *release 1.1 signed off* (r21), *release 1.1* (r22), *power by group at full load* (r23), *first 2.0 layouts* (r24), *first clean sign-off of 2.0* (r25), *pin order, lane gate balance and the staging read* (r26), *release 2.0* (r27), *the ECO plan of revision 2.1* (r28), *its trial runs* (r29), *the first clean run of 2.1, stopped* (r30), *the second, cut off* (r31), *release 2.1* (r32), *the reset repair's layouts* (r33), *release 2.2* (r34) and *counter clears read back one by one* (r35). runs/signoff.csv holds the figures that the sign-off command recorded.
